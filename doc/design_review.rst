@@ -1,0 +1,152 @@
+Cleavers-CS design review
+=========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pins against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Rows R13 to R16 come from a
+second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With the sorter fed in every dwell subframe, D = 2 and a leak of 1/8, a
+       chip that peaks early and then decays keeps a place that a chip whose
+       final bin is larger cannot take, so the frozen list misses the best
+       final bins.
+     - The sorter is cleared at the start of the last dwell subframe and fed
+       only by its bin writes. Equal metrics keep the earlier offer.
+     - Bench run ``r1_decay`` against the model's eight.
+   * - R2
+     - high
+     - Metal5 straps at the macro pin edge reach ``VDD!`` and ``VSS!`` but never
+       ``VDDARRAY!``, which lies from 45.5 um to the far edge, so the arrays
+       are unpowered.
+     - The macro grid's Metal5 straps cross each macro's whole height.
+     - Sign-off checks grid and macros, and the CI check for an unconnected
+       supply.
+   * - R3
+     - high
+     - A sample reset alone clears the write pointer while the core keeps its
+       read pointer, so two Gray bits change at once and the core computes a
+       false fill and pops stale words. A long core reset alone lets the core
+       pop samples taken during its reset.
+     - Either reset clears both FIFO sides, asserted asynchronously and
+       released by each domain's own synchronizer. A sample reset aborts a
+       search with a report.
+     - Bench runs ``reset_core``, ``reset_sample`` and ``reset_both``.
+   * - R4
+     - high
+     - Decoding the phase quadruple from the SYNC-DL phases alone reads S1
+       captured from its third subframe, followed by S2, as S1 turned by 90
+       degrees, two subframes off.
+     - Decision from phase differences against every cyclic shift of S1 and
+       S2, undecided within a margin. The ambiguity at a change of quadruple
+       kind is listed in the specification, and the report carries the four
+       ``C(n)``.
+     - Bench run ``quadruple``.
+   * - R5
+     - medium
+     - The FIFO words reach ``core_clk`` registers with no bound, and clock
+       groups would drop the pointer bounds too.
+     - The words are a qualified crossing with their own maximum delay and
+       false hold. No clock groups.
+     - Sign-off crossings and constrained, and the early run in CI.
+   * - R6
+     - medium
+     - Three lanes cannot keep a code's four segments in one lane within 43
+       cycles, and the last pass at three and five lanes would assign codes
+       32 to 34.
+     - Lockstep at every lane count in ``4 * ceil(32 / LANES)`` cycles, with
+       codes of 32 and above masked. The shift costs no cycle.
+     - The workload's ``sample_cycles`` figure, and the bench at three, four
+       and five lanes.
+   * - R7
+     - medium
+     - With ``test_mode`` and ``scan_en`` held only in the shift mode, the raw
+       core reset reaches every register through the bypass multiplexer in
+       the functional mode, and ``scan_en`` every scan enable.
+     - Case analysis in both sign-off modes, 0 in ``func`` and 1 in ``shift``,
+       free in the flow only.
+     - Sign-off crossings, sdc and exceptions in both modes.
+   * - R8
+     - medium
+     - ``A_DIN`` and ``A_BM`` need 0.9 to 1.05 ns of hold at the slow corner,
+       and a balanced tree gives about 0.67 ns of shortest path, so hundreds of
+       macro pins miss hold.
+     - Each macro's ``A_CLK`` arrives about 0.5 ns before the registers that
+       launch its inputs.
+     - Slow and fast hold at the macro pins after the clock tree.
+   * - R9
+     - medium
+     - The sky130 model drives read data X from 1 ns after the edge that
+       follows a read, so a reader one cycle late gives different reports on
+       the two kits.
+     - Read data is valid only at the edge after the read, and every reader
+       registers it there.
+     - Report-stream comparison of the sky130 synthesized netlist with the
+       routed IHP netlist.
+   * - R10
+     - medium
+     - ``confirm`` and ``cand_capture`` beside the candidate memory would fill
+       85% of the 150 um strip below the notch.
+     - ``confirm`` is placed in the centre of the upper arm, and only
+       ``cand_capture`` stays beside the candidate memory.
+     - Placement density and layout picture at the first placement.
+   * - R11
+     - medium
+     - Sizing the outline with the non-scan flip-flop area starts the
+       floorplan at 54.6% instead of 52%.
+     - The outline is sized from the first synthesis with every flip-flop at
+       its scan area.
+     - The utilization check on the floorplan.
+   * - R12
+     - medium
+     - Choosing the lane count to come nearest 33,000 cells can be read as
+       adding logic to reach a size.
+     - None needed. The lane count is the sizing parameter within three to
+       five, every lane does correlation work, and the throughput figure must
+       hold at the chosen count.
+     - Cell count at the first synthesis, in the runs record.
+   * - R13
+     - high
+     - Second differences alone cannot tell S2 from S2 shifted by two
+       subframes (both give 180 and 0 degrees), since the two differ by
+       180 degrees per subframe, which is what a 100 Hz offset does.
+     - The DSP supplies the carrier step per subframe (CARRIER_STEP), which is
+       removed before first and second differences are both matched.
+     - Bench run ``quadruple`` (eight cyclic shifts without noise, 100 Hz
+       offset).
+   * - R14
+     - high
+     - A sample reset that clears core flip-flops asynchronously just before a
+       ``core_clk`` edge can upset running core logic that is not in reset,
+       which must then abort the search and can hang instead.
+     - The sample reset reaches the core only through a ``core_clk``
+       synchronizer and acts synchronously. Only the core reset clears core
+       flip-flops asynchronously.
+     - Bench run ``reset_sample``, and sign-off crossings.
+   * - R15
+     - high
+     - A core reset inside a packet leaves the DSP and the block disagreeing on
+       framing, on both links, with no way to find the next header.
+     - The core reset clears the packet state of both links, and the first
+       word each way after release is a header.
+     - Bench run ``link`` (a reset after each word of a packet).
+   * - R16
+     - medium
+     - The bins keep no half-chip phase, so confirmation can correlate half a
+       chip off (about 4 dB lost) when the window is taken on the wrong
+       sample.
+     - The window is taken at the chip's second half-sample, and confirmation
+       correlates both phases and keeps the one with more energy.
+     - Bench run ``alignment``.

@@ -1,0 +1,254 @@
+Cleavers-CS interface
+=====================
+
+This page gives what you see at the ports of ``cleavers_cs``: the pins, the
+configuration registers, the command and report packets, and the outcome
+wherever two requests can meet on one address or resource. The search that the
+commands control is described in the specification, section "Search".
+
+Ports
+-----
+
+======================== ===== ===== ============ ===========================================
+Port                     Dir   Width Clock        Function
+======================== ===== ===== ============ ===========================================
+``core_clk``             in    1                  Core clock, 115.2 MHz
+``core_rst_n``           in    1                  Core reset, active low, asynchronous assertion
+``cmd_valid``            in    1     core_clk     Command word valid
+``cmd_data``             in    32    core_clk     Command word
+``cmd_ready``            out   1     core_clk     Command word accepted when high with ``cmd_valid``
+``rpt_valid``            out   1     core_clk     Report word valid
+``rpt_data``             out   32    core_clk     Report word
+``rpt_ready``            in    1     core_clk     Report word taken when high with ``rpt_valid``
+``sample_clk``           in    1                  Sample clock from the DFE, 20.48 MHz
+``sample_rst_n``         in    1                  Sample reset, active low, asynchronous assertion
+``smp_valid``            in    1     sample_clk   Sample valid, one cycle in eight
+``smp_i``, ``smp_q``     in    4, 4  sample_clk   Sample, two's complement (-8 to 7)
+``scan_en``              in    1                  Scan shift enable, also the clock gates' test enable
+``test_mode``            in    1                  Bypasses the reset synchronizers for scan
+``scan_in``              in    8                  Scan chain inputs
+``scan_out``             out   8                  Scan chain outputs
+======================== ===== ===== ============ ===========================================
+
+Both packet links are valid/ready. A word moves on a rising ``core_clk`` edge
+where valid and ready are both high. Once ``rpt_valid`` is high it stays high,
+with ``rpt_data`` unchanged, until the word is taken. ``cmd_valid`` and
+``cmd_data`` may change at any time while ``cmd_ready`` is low.
+
+A sample is taken on a rising ``sample_clk`` edge where ``smp_valid`` is high.
+The DFE gives one sample in eight cycles of ``sample_clk`` (2.56 Msps, one
+sample per 45 core cycles on average). ``scan_en`` and ``test_mode`` must be
+low in functional operation.
+
+Packets
+-------
+
+Every packet starts with a header word and carries the number of payload
+words that follow, so no last signal is needed.
+
+=========== ============================================================
+Bits        Header field
+=========== ============================================================
+[31:24]     Opcode (command) or type (report)
+[23:16]     Length, the number of payload words that follow (0 to 255)
+[15:0]      Argument
+=========== ============================================================
+
+Commands
+~~~~~~~~
+
+====== ============= ====== ==================== ================================== ==============
+Opcode Name          Length Argument             Payload                            Response
+====== ============= ====== ==================== ================================== ==============
+0x01   WRITE_REG     1      Register address     Value                              none
+0x02   READ_REG      0      Register address                                        REG_DATA
+0x03   WRITE_CODE    2      Code index (0 to 31) Chips 0 to 31, then chips 32 to 63 none
+0x04   READ_BIN      0      Chip position                                           BIN_DATA
+0x05   START         1      0                    First sample number ``T``          none
+0x06   ABORT         0      0                                                       none
+0x07   READ_STATUS   0      0                                                       STATUS
+====== ============= ====== ==================== ================================== ==============
+
+In a code word, bit ``c`` is chip ``c`` of the half, and a set bit is the chip
+value -1 (a clear bit is +1).
+
+A command that is refused sends an ERROR report and changes nothing. The
+length field is always honoured: after a header with an unknown opcode or a
+wrong length, exactly that many payload words are accepted and discarded
+before the error report, so framing is kept.
+
+Reports
+~~~~~~~
+
+==== =========== ====== ================== =====================================================
+Type Name        Length Argument           Payload
+==== =========== ====== ================== =====================================================
+0x81 REG_DATA    1      Register address   Register value
+0x82 BIN_DATA    1      Chip position      Bin word (see below)
+0x83 STATUS      3      0                  STATUS register, SAMPLE_CYCLES, SAMPLE_COUNT
+0x90 CANDIDATE   8      Rank (0 to 7)      See below
+0x91 SEARCH_END  2      End status         ``T``, number of CANDIDATE reports sent
+0xE0 ERROR       1      Error code         Header word of the refused command
+==== =========== ====== ================== =====================================================
+
+The bin word holds the accumulated metric in bits [23:0] and the code index in
+bits [28:24]. Bits [31:29] are zero.
+
+CANDIDATE payload:
+
+==== ========= ===================================================================
+Word Bits      Field
+==== ========= ===================================================================
+0    [12:0]    Chip position ``p``
+0    [20:16]   Code index ``k``
+0    [24]      Phase: 1 for the second half-sample of the chip, 0 for the first
+0    [25]      Decided: 1 when the quadruple decision clears the margin
+0    [26]      Kind: 0 for S1, 1 for S2
+0    [29:28]   Shift ``m``: captured subframe 0 is element ``m`` of the quadruple
+1    [23:0]    Bin metric from the sorter
+2    [5:0]     Frequency estimate ``theta`` (units of 2 pi / 64 per segment)
+2    [15:8]    Best cost
+2    [23:16]   Second-best cost
+3-6  [31:16]   ``C(n)`` in-phase part, n = 0 to 3, two's complement
+3-6  [15:0]    ``C(n)`` quadrature part
+7    [15:0]    Energy ``E0`` of phase 0
+7    [31:16]   Energy ``E1`` of phase 1
+==== ========= ===================================================================
+
+Unused bits are zero. SEARCH_END status: 0 completed, 1 aborted by command, 2
+aborted by a sample reset, 3 aborted by a sample FIFO overflow.
+
+Error codes:
+
+==== ==================================================================================
+Code Cause
+==== ==================================================================================
+1    Unknown opcode
+2    Wrong length for the opcode
+3    Argument out of range (register address above 0x0A, chip position 6,400 or above)
+4    Busy: WRITE_REG of a search register, WRITE_CODE or START while a search runs
+5    Write to a read-only register
+6    START with an invalid configuration (see the register table)
+7    START too late: ``T`` is less than two samples ahead of SAMPLE_COUNT
+==== ==================================================================================
+
+Registers
+---------
+
+======= ================ ==== ====== ========= ====================================================
+Address Name             Bits Access Reset     Function
+======= ================ ==== ====== ========= ====================================================
+0x00    ID               32   RO     see below ``0x4353``, version ``0x01``, LANES in bits [7:0]
+0x01    SUBFRAME_CHIPS   13   RW     6400      Subframe period ``P`` in chips, 256 to 6400
+0x02    WINDOW_START     13   RW     0         First chip position ``ws`` of the search window
+0x03    WINDOW_CHIPS     13   RW     6400      Window length ``wl``, 128 or more, ``ws + wl <= P``
+0x04    DWELL            4    RW     4         Dwell subframes ``D``, 1 to 15
+0x05    LEAK             3    RW     3         Leak shift ``L``
+0x06    CARRIER_STEP     6    RW     0         Carrier phase step ``Delta`` per subframe, 2 pi / 64 units
+0x07    MARGIN           8    RW     8         Decision margin
+0x08    STATUS           32   RO     0         Search state and overflow count (see below)
+0x09    SAMPLE_CYCLES    8    RO     0         Largest number of core cycles spent on one sample
+0x0A    SAMPLE_COUNT     32   RO     0         Samples taken into the window since the last reset
+======= ================ ==== ====== ========= ====================================================
+
+A write stores the low bits of the value that the register holds. The
+configuration is checked at START, and a START with ``P`` outside 256 to 6400,
+``wl`` below 128, ``ws + wl`` above ``P`` or ``D`` of 0 is refused with error 6.
+Registers 0x01 to 0x07 can be written only while no search runs.
+
+STATUS holds bit 0 running, bits [2:1] the phase of the search (0 waiting for
+``T``, 1 dwell, 2 capture, 3 confirmation and report), and bits [15:8] the
+number of sample FIFO overflows since the last core reset, held at 255. The
+other bits are zero. SAMPLE_CYCLES is ``4 * ceil(32 / LANES)`` once the first
+sample has been processed.
+
+Sample numbers
+--------------
+
+Sample number ``k`` is the ``k``-th sample taken into the window since the last
+reset of either domain, counted from 0. SAMPLE_COUNT is the number of the next
+sample, and wraps at 2^32. A START with ``T`` such that ``(T - SAMPLE_COUNT)``
+modulo 2^32 is below 2 or at least 2^31 is refused with error 7. Otherwise the
+search waits for sample ``T``, which becomes sample 0 of the search.
+
+Requests that meet
+------------------
+
+Command bin read against a bin read-modify-write
+    A READ_BIN waits until no read-modify-write holds the bank, and is never
+    placed inside one. During a dwell it returns the bin either before or
+    after an update that is due at the same time. The order is free, but the
+    value is always a whole bin from one of those two states.
+
+Configuration write during a search
+    Refused with error 4. The register keeps its value and the search goes on.
+    READ_REG is answered at any time.
+
+START while running
+    Refused with error 4. The running search goes on.
+
+ABORT while idle
+    Ignored, with no report.
+
+Report back-pressure
+    Reports are never dropped. While ``rpt_ready`` is low the report queue
+    (16 words) fills, and then every source waits. The command link takes no
+    new header while the response of the previous command is not yet queued,
+    so ``cmd_ready`` stays low. A packet is never interleaved with another.
+    The order between a command response and search reports is free, and the
+    search reports keep their own order (CANDIDATE ranks 0 to 7, then
+    SEARCH_END).
+
+Capture against confirmation on the candidate memory
+    They never meet. Confirmation starts one sample after the last capture
+    subframe has ended, when every capture write has finished, and a new
+    START is refused until the running search has sent SEARCH_END.
+
+Sample FIFO overflow
+    A sample that arrives while the eight-entry FIFO is full is dropped, and
+    the overflow count in STATUS goes up by one. A search that is running is
+    aborted with SEARCH_END status 3. With samples at the specified rate the
+    FIFO never fills.
+
+Abort during the report
+    An ABORT, a sample reset or an overflow during confirmation takes effect
+    after the CANDIDATE report in progress, then SEARCH_END is sent with the
+    number of CANDIDATE reports sent.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released
+through a two-stage synchronizer in each domain that it clears, so release
+takes two edges of that domain's clock. The minimum low time of either reset
+is 100 ns with both clocks running, which covers two ``sample_clk`` periods and
+the core synchronizer of the sample reset. No port accepts a transfer while
+the logic behind it is in reset.
+
+``core_rst_n`` alone
+    Clears every core register: configuration to its reset values, the code
+    table to zero, the sample window to zero, SAMPLE_COUNT, the search, the
+    report queue and the packet state of both links. It also clears the write
+    side of the sample FIFO, so samples that arrive during a core reset are
+    dropped and never seen. ``cmd_ready`` and ``rpt_valid`` are low during the
+    reset. After release the first word each way is a header: a command packet
+    cut by the reset must be sent again from its header, and a report cut by
+    the reset is lost. The memories keep their contents.
+
+``sample_rst_n`` alone
+    Clears the write side of the sample FIFO at once, so samples are dropped
+    until two ``sample_clk`` edges after release. In the core the reset is
+    taken through a synchronizer and then clears the read side of the FIFO
+    and SAMPLE_COUNT synchronously, and aborts a running search with
+    SEARCH_END status 2. Configuration, code table, links and reports are
+    unchanged. The sample window is not cleared, and the samples that it
+    holds from before the reset are undefined, so a search whose first sample
+    ``T`` is below 127 after a sample reset has undefined results at its first
+    window positions.
+
+Both together
+    As ``core_rst_n``. No search runs afterwards, so no SEARCH_END is sent.
+
+The first access after either reset is a normal transfer: a command header
+accepted on the first edge with ``cmd_ready`` high, and a sample on the first
+``sample_clk`` edge after the sample side is released, which becomes sample 0.

@@ -1,0 +1,262 @@
+Cleavers-CS specification
+=========================
+
+Cleavers-CS searches a 2.56 Msps stream of 4-bit I/Q samples for the 32
+SYNC-DL codes of TD-SCDMA. It keeps a metric for every chip position of the
+5 ms subframe, picks the best eight positions, and confirms each with a
+frequency estimate, a coherent correlation and the DwPTS phase quadruple. It
+is one flat block, ``cleavers_cs``, clocked at 115.2 MHz, with eight 512x64
+single-port SRAMs, built in IHP SG13G2. The sky130 build of the same RTL is the
+reference and is synthesized only.
+
+The ports, registers and packets are given in the interface page. This page
+gives the search, its arithmetic to the bit, the units, and the physical plan.
+
+Search
+------
+
+A search is started by the START command with a first sample number ``T``.
+Sample ``T`` becomes sample ``n = 0`` of the search. With ``P`` the subframe
+period in chips, sample ``n`` lies in subframe ``f = n div 2P`` at index
+``m = n mod 2P`` of that subframe, and belongs to chip position ``p = m div 2``.
+Samples ``2p`` and ``2p + 1`` of a subframe are the two half-chip samples of
+chip ``p``.
+
+A search runs through these phases:
+
+1. Dwell, subframes 0 to ``D - 1``. Every chip position in the window
+   ``ws <= p < ws + wl`` gets a bin update in every dwell subframe.
+2. Capture, subframes ``D`` to ``D + 3``. The sorter's list is frozen, and the
+   128-sample window of each candidate is written to the candidate memory once
+   in each of the four subframes.
+3. Confirmation of the eight candidates, in rank order, after the last
+   capture subframe.
+4. Report: eight CANDIDATE packets in rank order, then SEARCH_END.
+
+The correlator, the window and SAMPLE_COUNT run on every sample, whether a
+search runs or not. Only the bin updates, the sorter and the capture depend on
+the search.
+
+Sample window
+~~~~~~~~~~~~~
+
+The window holds the 128 most recent samples. Slot 0 is the newest sample and
+slot 127 the oldest, so after sample ``k`` has been taken, slot ``j`` holds
+sample ``k - j``. A core reset clears every slot to zero.
+
+A hypothesis at sample ``k`` places the last chip of a code on sample ``k``.
+Chip ``c`` of a code (``c = 0`` is sent first) then lies in slot ``126 - 2c``.
+These are the even slots. The odd slots hold the hypothesis one sample
+earlier.
+
+Correlation
+~~~~~~~~~~~
+
+Code ``q`` has chips ``a(q, c)`` of +1 or -1 (a set bit in the code table is
+-1). For each sample ``k`` and each code ``q``, segment ``s`` (0 to 3) covers chips
+``16s`` to ``16s + 15``. With ``x(j)`` the sample in slot ``j``:
+
+- Segment sum: ``S(s) = sum over c in segment s of a(q, c) * x(126 - 2c)``,
+  taken separately for I and Q. Each part lies in -128 to 128.
+- Rounding to 6 bits: ``r(s) = sat6((S(s) + 2) >>> 2)`` for each part, where
+  ``>>>`` is the arithmetic shift (floor) and ``sat6`` limits to -32 to 31.
+- Differential accumulation: ``A = sum for s = 1 to 3 of r(s) * conj(r(s-1))``.
+  With ``r(s) = a + jb`` and ``r(s-1) = c + jd`` the term is
+  ``(ac + bd) + j(bc - ad)``. Each part of ``A`` lies in -6144 to 6144.
+- Metric: ``M = max(|Re A|, |Im A|) + (min(|Re A|, |Im A|) >> 1)``, 14 bits
+  unsigned.
+
+The best code of sample ``k`` has the largest ``M``. Among equal metrics the
+lowest code index wins. The best of a chip is the better of its two samples,
+and on equal metrics the first sample (``2p``) wins. A chip result is the
+pair (``M``, ``k``) of that best.
+
+Bins
+~~~~
+
+Each chip position has a 32-bit bin: metric ``B`` in bits [23:0] and code
+index ``K`` in bits [28:24]. Word ``w = p div 2`` holds bin ``p`` in bits
+[31:0] when ``p`` is even and in bits [63:32] when it is odd. Word ``w`` lies in
+bin bank ``w mod 7`` at address ``w div 7``.
+
+For a chip result (``M``, ``q``) at a position in the window:
+
+- In dwell subframe 0 the bin is written without a read: ``B' = M``,
+  ``K' = q``.
+- In later dwell subframes: ``B' = B - (B >> L) + M`` and ``K' = q`` if
+  ``M >= (B >> L)``, otherwise ``K' = K``.
+
+``B'`` never exceeds 2^24 - 1, because ``M`` is below 9,217 and ``L`` at most 7.
+Bins outside the window are not touched, and a bin that no search has written
+since power-up reads as an undefined value.
+
+Sorter
+~~~~~~
+
+The sorter is cleared when the first sample of the last dwell subframe
+(``D - 1``) enters the window. It is offered every bin write of that subframe,
+in position order, as (``B'``, ``p``, ``K'``). It keeps eight entries in
+descending metric order. An offer goes in at the first rank whose entry is
+empty or has a metric strictly below the offer, and the entries from that rank
+down move one place, the last one dropping out. An offer that finds no such
+rank is dropped. On equal metrics the earlier offer therefore keeps the better
+rank. After the last dwell subframe the list is frozen. A window of at least
+128 chips always fills all eight entries.
+
+Capture
+~~~~~~~
+
+In capture subframe ``j`` (0 to 3, subframe ``D + j`` of the search), when the
+sample with index ``m = 2p + 1`` of candidate ``i`` at position ``p`` has entered
+the window, the whole window is written to the candidate memory, so the
+window is taken at the chip's second half-sample. Word ``w`` (0 to 15) goes to
+address ``64i + 16j + w`` and holds slots ``8w`` to ``8w + 7``, slot ``8w + b`` in
+bits ``[8b + 7 : 8b]`` as I in the upper and Q in the lower four bits.
+
+Such a window holds both half-chip hypotheses of the chip: the even slots are
+the hypothesis at sample ``2p + 1`` (phase 1) and the odd slots the one at
+sample ``2p`` (phase 0).
+
+Confirmation
+~~~~~~~~~~~~
+
+Each candidate ``i`` with code ``q`` is confirmed from its four windows
+``n = 0`` to 3. Chip ``c`` of phase ``phi`` lies in slot ``127 - 2c - phi``.
+
+1. Segment sums ``S(n, phi, s)`` are formed as in the correlator, with the
+   phase's slots, for both phases.
+2. The energy of each phase is
+   ``E(phi) = sum over n and s of |Re S| + |Im S|``. Phase 0 is chosen if
+   ``E(0) > E(1)``, otherwise phase 1. The rest uses the chosen phase only.
+3. Frequency: with ``r(n, s)`` rounded as in the correlator,
+   ``F = sum over n = 0 to 3 and s = 1 to 3 of r(n, s) * conj(r(n, s-1))``.
+   The estimate ``theta`` is the ``t`` in 0 to 63 that gives the largest
+   ``Re F * COS(t) + Im F * SIN(t)``, the lowest ``t`` on a tie.
+4. Derotation and coherent sum, per subframe:
+   ``C(n) = sum for s = 0 to 3 of S(n, s) * W((-theta * s) mod 64)``, with
+   ``W(t) = COS(t) + j SIN(t)``, at full precision (18 bits each part). The
+   report carries ``C(n) >>> 2`` as 16-bit parts.
+5. Phase of each subframe: ``psi(n)`` is the ``t`` that gives the largest
+   ``Re C(n) * COS(t) + Im C(n) * SIN(t)``, the lowest ``t`` on a tie.
+6. Carrier removal: ``psi'(n) = (psi(n) - n * Delta) mod 64``, with ``Delta``
+   the CARRIER_STEP register.
+7. First differences ``d1(n) = (psi'(n+1) - psi'(n)) mod 64`` for n = 0 to 2,
+   and second differences ``d2(n) = (d1(n+1) - d1(n)) mod 64`` for n = 0, 1.
+8. Hypothesis ``h`` (0 to 7) is kind ``h div 4`` (0 for S1, 1 for S2) with shift
+   ``h mod 4``, and expects ``e(n) = Q(kind, (n + shift) mod 4)``, where
+   ``Q(S1) = 24, 8, 40, 24`` and ``Q(S2) = 56, 40, 56, 8``. These are the phases
+   135, 45, 225, 135 and 315, 225, 315, 45 degrees of 3GPP TS 25.223 in units
+   of 2 pi / 64. Its first and second differences ``e1``, ``e2`` are formed as in
+   step 7.
+9. Cost of ``h``: the sum of ``dist(d1(n) - e1(n))`` over n = 0 to 2 and of
+   ``dist(d2(n) - e2(n))`` over n = 0, 1, where ``dist(x) = min(x mod 64,
+   64 - x mod 64)``. The best hypothesis has the lowest cost, the lowest ``h``
+   on a tie. The decision is made when the lowest cost among the other seven
+   is at least MARGIN above the best.
+
+``COS(t)`` is ``Z(t)`` for ``t`` in 0 to 16, ``-Z(32 - t)`` for 16 to 32,
+``-Z(t - 32)`` for 32 to 48 and ``Z(64 - t)`` for 48 to 63, and
+``SIN(t) = COS((t + 48) mod 64)``, with the table ``Z`` = 127, 126, 125, 122,
+117, 112, 106, 98, 90, 81, 71, 60, 49, 37, 25, 12, 0 (``127 cos(2 pi t / 64)``
+rounded).
+
+The first differences need the carrier offset to be removed, because a
+frequency error of 100 Hz turns the phase by 180 degrees between subframes,
+which is exactly the difference between S2 and S2 shifted by two subframes.
+``Delta`` is supplied by the DSP from its own frequency tracking, and must be
+within about 25 Hz (45 degrees per subframe) for the first differences to
+help. The second differences cancel any constant residual.
+
+Limitations
+~~~~~~~~~~~
+
+- Four captured subframes that hold the end of one quadruple and the start of
+  the other kind can match a shifted quadruple of one kind, because the
+  SYNC-DL phase carries no absolute reference. The report carries the four
+  ``C(n)`` values so that the DSP can decide against its own TS0 midamble phase.
+- Positions are relative to sample ``T``. Two cells at adjacent positions can
+  take two places of the eight.
+- The per-segment derotation leaves up to 0.9 dB of loss within a segment at a
+  20 kHz offset.
+
+Throughput
+~~~~~~~~~~
+
+The lanes run in lockstep. For each sample, pass ``g`` gives lane ``l`` code
+``LANES * g + l`` and segment ``s`` of that code in cycle ``4g + s``, for
+``g = 0`` to ``ceil(32 / LANES) - 1``. Lanes whose code would be 32 or more are
+idle and their results masked. A sample takes ``4 * ceil(32 / LANES)`` cycles
+(44, 32 or 28 at three, four or five lanes) of the 45 between samples. The
+window shifts on the edge that registers the last segment of the previous
+sample's last pass, so the shift costs no cycle.
+
+Units
+-----
+
+The units, their interfaces and the hand-over between them are given in the
+unit page. The lane count ``LANES`` is a parameter of the top from 3 to 5, and
+every lane does correlation work at every setting.
+
+Memories
+--------
+
+Eight ``sram_512x64`` memories hold the bins (seven banks) and the candidate
+windows. Bins take 3,200 words, so each bank uses 458 of its 512 addresses.
+The candidate memory holds 8 candidates x 4 subframes x 16 words.
+
+A bin read-modify-write holds its bank for four edges:
+
+==== ==========================================================================
+Edge Action
+==== ==========================================================================
+1    The macro samples the read (address and enables from ``bin_update`` registers)
+2    ``A_DOUT`` is captured by the register in the bank's channel
+3    ``bin_update`` registers the new bin (half select, leak, add, code rule)
+4    The macro samples the write of one half, masked by ``A_BM``
+==== ==========================================================================
+
+``A_DOUT`` arrives 6.4 ns after ``A_CLK`` at the slow corner, so nothing may
+stand between the pin and its capture register. Read data of ``sram_512x64``
+is valid only at the edge after the read, because the sky130 model drives X
+from 1 ns after that edge while the IHP model holds it. Every reader registers
+it at that edge.
+
+Clocks, resets and scan
+-----------------------
+
+======================= ============ ==========================================
+Clock                   Period       Reaches
+======================= ============ ==========================================
+``core_clk``            8.68 ns      Every unit but the FIFO's sample side
+``sample_clk``          48.828 ns    FIFO sample side and its synchronizers
+both, in scan shift     40 ns
+======================= ============ ==========================================
+
+The clocks are asynchronous. The FIFO's Gray pointers cross through
+``sync_2ff``, and the FIFO words are a qualified crossing, read only where the
+synchronized write pointer shows them written. Both are bounded by
+``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period with a false
+hold path. No clock groups are used, because they would remove those bounds.
+
+Reset structure:
+
+- ``core_rst_n`` clears the core asynchronously and is released by a
+  ``core_clk`` synchronizer.
+- The sample side is cleared by ``core_rst_n`` and ``sample_rst_n`` together
+  (an AND of the two) and released by a ``sample_clk`` synchronizer, so
+  either reset clears the FIFO's sample side.
+- ``sample_rst_n`` reaches the core only through a ``core_clk`` synchronizer.
+  Its output clears the FIFO read side and SAMPLE_COUNT synchronously and
+  aborts a search. Only ``core_rst_n`` clears core flip-flops asynchronously,
+  so a sample reset can never upset core logic that is not in reset.
+
+The minimum low time of 100 ns covers two ``sample_clk`` periods and more
+than eleven ``core_clk`` periods, so each synchronizer sees every reset.
+
+Scan uses mux-D flip-flops swapped in by the flow, in eight chains. The
+``sample_clk`` flip-flops have a chain of their own, so no chain changes
+clock, and no chain ends on a synchronizer's first stage. ``test_mode``
+selects the raw reset around each reset synchronizer, and ``scan_en`` drives
+the clock gates' test enable. Both are free in the flow, so that shift paths
+get hold repair, and are held by case analysis in sign-off: 0 in ``func`` and
+1 in ``shift``.
