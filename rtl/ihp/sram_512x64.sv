@@ -1,0 +1,45 @@
+// Memory wrapper, IHP SG13G2
+
+module sram_512x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [1:0]  wmask,
+  output logic [63:0] rdata
+);
+
+  logic        write_enable;
+  logic        read_enable;
+  logic [63:0] bit_mask;
+
+  // Split the access
+  assign write_enable = ce & we;
+  assign read_enable = ce & ~we;
+
+  // Expand the half mask to bits
+  assign bit_mask = {{32{wmask[1]}}, {32{wmask[0]}}};
+
+  // Keep the test port idle
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (ce),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        (bit_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
