@@ -167,6 +167,14 @@ which is exactly the difference between S2 and S2 shifted by two subframes.
 within about 25 Hz (45 degrees per subframe) for the first differences to
 help. The second differences cancel any constant residual.
 
+Confirmation takes each candidate's code from the lanes' read port of the
+code table. Code ``q`` lies on lane ``q mod LANES`` in pass ``q div LANES``, so its
+four segments pass by while the correlator steps through that pass, and in
+idle cycles the port follows confirmation's request. Confirmation and its
+eight reports take about 15,000 core cycles (130 us) with ``rpt_ready`` high,
+so a START for a following search can be sent 400 samples after the last
+capture subframe.
+
 Limitations
 ~~~~~~~~~~~
 

@@ -90,12 +90,15 @@ where the synchronized write pointer shows them written.
 The window registers sit behind a ``clock_gate`` enabled by ``shift``.
 
 ``code_table``: write port ``we``, ``wr_code[4:0]``, ``wr_half``,
-``wr_data[31:0]``. Lane port ``pass``, ``seg[1:0]``, ``lane_chips[LANES][16]``.
-Confirmation port ``rd_code[4:0]``, ``rd_seg[1:0]``, ``rd_chips[15:0]``. Both
-read ports are combinational.
+``wr_data[31:0]``. One combinational read port, ``lane_chips[LANES][16]``,
+gives lane ``l`` segment ``read_seg`` of code ``LANES * read_pass + l``. It
+follows the schedule's ``pass`` and ``seg`` while ``busy`` is high, and
+confirmation's ``fetch_pass`` and ``fetch_seg`` in idle cycles. A second read
+port for confirmation would cost about 4,400 cells, and confirmation needs
+only four segments per candidate.
 
 ``corr_lane`` and ``corr_sched``: ``corr_sched`` owns the cycle counter, drives
-``shift``, ``pop``, ``seg`` and ``pass``, and gives ``chip_valid`` (one-cycle
+``shift``, ``pop``, ``busy``, ``seg`` and ``pass``, and gives ``chip_valid`` (one-cycle
 pulse), ``chip_metric[13:0]``, ``chip_code[4:0]`` and ``chip_tag[15:0]`` once
 per chip, at the end of the chip's second sample, and ``sample_cycles[7:0]``.
 The lane's segment tree takes the multiplexed samples in the cycle that
@@ -136,8 +139,9 @@ Confirmation, links and control
 ``confirm``: ``start`` (pulse), ``abort`` (takes effect at a packet boundary),
 ``done`` (pulse, with ``reports_sent[3:0]``), the sorter entries, the
 candidate memory read ``conf_rd``, ``conf_addr`` and ``mem_rdata[63:0]``
-(registered by ``confirm`` at the edge after the read), the code port
-``rd_code``, ``rd_seg``, ``rd_chips``, ``carrier_step[5:0]``, ``margin[7:0]``,
+(registered by ``confirm`` at the edge after the read), the code fetch
+``fetch_pass``, ``fetch_seg``, ``read_pass``, ``read_seg`` and ``lane_chips``,
+``carrier_step[5:0]``, ``margin[7:0]``,
 and a report stream ``rpt_valid``, ``rpt_data[31:0]``, ``rpt_ready``.
 
 ``cmd_link``: the command port, the configuration registers as outputs, the
