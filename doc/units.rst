@@ -113,14 +113,17 @@ offer ``offer_valid``, ``offer_metric[23:0]``, ``offer_position[12:0]``,
 ``offer_code[4:0]``, the bin read ``bin_rd_req`` (held until acknowledged),
 ``bin_rd_position[12:0]``, ``bin_rd_ack`` (pulse) with ``bin_rd_data[31:0]``,
 and the bank bus ``bank_ce[6:0]``, ``bank_we``, ``bank_addr[8:0]``,
-``bank_wdata[63:0]``, ``bank_wmask[1:0]``, all from registers, and
-``bank_rdata[7][64]`` from the banks' capture registers. A read-modify-write
+``bank_wdata[63:0]``, ``bank_wmask[1:0]``, ``bank_half``, all from registers,
+and ``bank_bins[7][29]`` from the banks. The seven bins are merged with an OR,
+so no bank select has to reach across the die in the update cycle. A read-modify-write
 holds its bank for four edges: the read, the capture in ``bin_bank``, the new
 bin in a ``bin_update`` register, and the write of one half.
 
 ``bin_bank``: ``ce``, ``we``, ``addr``, ``wdata``, ``wmask`` to its
-``sram_512x64`` ``u_sram``, and ``rdata_q[63:0]``, the read data registered at
-the edge after the read with nothing between the macro pin and the register.
+``sram_512x64`` ``u_sram``, and ``half``. The read data is registered at the
+edge after the read with nothing between the macro pin and the register
+(``rdata_q``). ``bin_q[28:0]`` is the half that ``half`` selects, in the cycle
+after that edge when the bank was read, and zero otherwise.
 
 ``cand_sorter``: ``clear``, the offer, and the flat outputs
 ``entry_valid[8]``, ``entry_metric[8][24]``, ``entry_position[8][13]``,

@@ -23,7 +23,8 @@ module bin_update (
   output logic [8:0]       bank_addr,
   output logic [63:0]      bank_wdata,
   output logic [1:0]       bank_wmask,
-  input  logic [6:0][63:0] bank_rdata
+  output logic            bank_half,
+  input  logic [6:0][28:0] bank_bins
 );
 
   localparam logic [2:0] LAST_BANK = 3'd6;
@@ -81,7 +82,6 @@ module bin_update (
   logic              engine_command;
   logic [2:0]        select_bank;
   logic              select_half;
-  logic [13:0][28:0] bank_bins;
   logic [28:0]       stored_bin;
   logic [23:0]       stored_metric;
   logic [4:0]        stored_code;
@@ -213,13 +213,16 @@ module bin_update (
     end
   end
 
-  // Select the bin read back from the bank
-  for (genvar bank = 0; bank < 7; bank++) begin : g_bins
-    assign bank_bins[2 * bank] = bank_rdata[bank][28:0];
-    assign bank_bins[2 * bank + 1] = bank_rdata[bank][60:32];
+  // Merge the bin read back from the banks
+  // Each bank selects its half and drives zeros unless it was read.
+  always_comb begin
+    stored_bin = '0;
+    for (int bank = 0; bank < 7; bank++) begin
+      stored_bin = stored_bin | bank_bins[bank];
+    end
   end
 
-  assign stored_bin = bank_bins[{select_bank, select_half}];
+  assign bank_half = select_half;
   assign stored_metric = stored_bin[23:0];
   assign stored_code = stored_bin[28:24];
 

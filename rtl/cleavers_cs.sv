@@ -218,7 +218,8 @@ module cleavers_cs #(
   logic [8:0]             bank_addr;
   logic [63:0]            bank_wdata;
   logic [1:0]             bank_wmask;
-  logic [BANKS-1:0][63:0] bank_rdata;
+  logic                   bank_half;
+  logic [BANKS-1:0][28:0] bank_bins;
 
   bin_update u_bin_update (
     .clk(core_clk),
@@ -243,7 +244,8 @@ module cleavers_cs #(
     .bank_addr(bank_addr),
     .bank_wdata(bank_wdata),
     .bank_wmask(bank_wmask),
-    .bank_rdata(bank_rdata)
+    .bank_half(bank_half),
+    .bank_bins(bank_bins)
   );
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -255,7 +257,8 @@ module cleavers_cs #(
       .addr(bank_addr),
       .wdata(bank_wdata),
       .wmask(bank_wmask),
-      .rdata_q(bank_rdata[b])
+      .half(bank_half),
+      .bin_q(bank_bins[b])
     );
   end
 
