@@ -73,6 +73,7 @@ module confirm #(
   logic [2:0]          code_lane;
   logic [63:0]         code_chips;
   logic [3:0]          code_valid;
+  logic                fetch_armed;
 
   logic                fetch_valid;
   logic [3:0]          fetch_word;
@@ -354,10 +355,22 @@ module confirm #(
   // Code q reaches lane q mod LANES in pass q div LANES, either while the correlator steps through
   // that pass or in an idle cycle, when the port follows fetch_pass and fetch_seg. Confirmation
   // therefore needs no read port of its own.
+  // The pass and lane are registered, to keep the rank decode off the lanes'
+  // input path, so the fetch waits one cycle after the rank changes.
   assign code = entry_code[rank];
-  assign code_pass_wanted = 4'(code / 5'(LANES));
-  assign code_lane = 3'(code % 5'(LANES));
   assign fetch_pass = code_pass_wanted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_pass_wanted <= 4'd0;
+      code_lane <= 3'd0;
+      fetch_armed <= 1'b0;
+    end else begin
+      code_pass_wanted <= 4'(code / 5'(LANES));
+      code_lane <= 3'(code % 5'(LANES));
+      fetch_armed <= (state == FETCH);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -366,7 +379,7 @@ module confirm #(
     end else begin
       if (pass_begin && next_state == FETCH) begin
         code_valid <= 4'd0;
-      end else if (state == FETCH && read_pass == code_pass_wanted) begin
+      end else if (state == FETCH && fetch_armed && read_pass == code_pass_wanted) begin
         code_chips[16 * read_seg +: 16] <= lane_chips[code_lane];
         code_valid[read_seg] <= 1'b1;
       end
