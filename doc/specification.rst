@@ -268,3 +268,99 @@ selects the raw reset around each reset synchronizer, and ``scan_en`` drives
 the clock gates' test enable. Both are free in the flow, so that shift paths
 get hold repair, and are held by case analysis in sign-off: 0 in ``func`` and
 1 in ``shift``.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box of width ``W`` and height ``H = W / 1.3``,
+with a notch at the north-east corner 0.35 ``W`` wide and 0.40 ``H`` tall that
+holds the receive ADCs and the DFE. Utilization is the standard-cell area,
+with every flip-flop counted at its scan area, plus the macro area, over the
+L-shaped core. The floorplan stage computes the outline from the synthesized
+netlist at 52%.
+
+At three lanes (floorplan of commit ``b063fd0``'s RTL):
+
+======================================= ==================
+Quantity                                Value
+======================================= ==================
+Standard cells, flip-flops at scan area 0.673 mm2
+Eight macros (784.48 x 191.34 um each)  1.201 mm2
+L-shaped core at 52%                    3.603 mm2
+Die bounding box                        2,363.04 x 1,818.18 um
+Notch                                   827.52 x 729.54 um
+Core margins                            10.08 um in x, 11.34 um in y
+======================================= ==================
+
+The width solves ``(W - 2 mx)(W / 1.3 - 2 my) - 0.14 W^2 / 1.3`` equal to the
+core area, snapped to the 0.48 um site pitch, and the height is rounded to
+whole 3.78 um rows.
+
+============== ============================================ =========================================
+Region         Place                                        Contents
+============== ============================================ =========================================
+West stack     Bottom band against the west edge            Bin banks 0 to 3
+East stack     Bottom band against the east edge            Bin banks 4 to 6, candidate memory on top
+Centre column  Between the stacks, about 770 um wide        ``bin_update``, ``cand_sorter``
+Elbow          Top of the centre column and the east half   ``smp_fifo`` at the notch corner,
+               of the upper arm, at the notch's inner       ``smp_window``, ``code_table``, lanes,
+               corner                                       ``corr_sched``
+West arm       Above the west stack                         ``cmd_link``, ``rpt_link``, ``search_ctrl``
+Centre arm     Between the west arm and the elbow           ``confirm``
+East strip     Below the notch, above the east stack        ``cand_capture``
+============== ============================================ =========================================
+
+Each stack is two face-to-face pairs. The lower macro of a pair is placed MX
+with its pins up, the upper one R0 with its pins down, and the 62 um channel
+between them holds both banks' channel logic and opens on the centre column.
+The macros block Metal1 to Metal4, so only Metal5 crosses them, and the lanes
+sit where no macro is. Macros are R0 or MX only, because their pins lie on
+Metal2 along one long edge.
+
+Pins: ``cmd_*``, ``rpt_*``, ``core_clk`` and ``core_rst_n`` on the west edge,
+``smp_*``, ``sample_clk`` and ``sample_rst_n`` on the notch's inner edges, and
+``scan_*`` and ``test_mode`` on the south edge.
+
+Power and layers
+----------------
+
+Signals and clocks use Metal1 to Metal5. The grid uses Metal1 rails,
+horizontal Metal5 straps and vertical TopMetal1 straps, and the TopMetal1
+straps are the block's supply pins. TopMetal2 belongs to the chip, so the GDS
+holds no TopMetal2 shape. A macro grid of Metal5 straps crosses each macro's
+Metal4 supply pins over its whole height, because ``VDD!`` lies within 38.8 um
+of the pin edge and ``VDDARRAY!`` only from 45.5 um to the far edge. The
+static drop limit is 3% per rail.
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge. A buffered trunk takes it to the centre
+of the register mass in the elbow, and the tree is built from there within the
+kit's fanout limit of 8. Each macro's ``A_CLK`` arrives about 0.5 ns before the
+registers that launch its inputs and capture its outputs. The read path has
+no margin for a late macro clock, and the macro needs 0.9 to 1.05 ns of hold on
+``A_DIN`` and ``A_BM`` at the slow corner, which an early clock gives without
+delay cells. ``sample_clk`` has a small tree near the notch.
+
+Timing budget
+-------------
+
+At the slow corner a cycle of 8.68 ns loses 0.26 ns to uncertainty, about
+0.4 ns to the 5% derates and about 0.8 ns to clock-to-output, setup and the
+scan multiplexer, which leaves about 7.2 ns for logic and wire.
+
+============================================== ===========================================
+Path                                           Budget
+============================================== ===========================================
+Segment multiplexer and first tree stage       One cycle
+Second tree stage and rounding                 One cycle
+Differential product and accumulation          One cycle, fixed by the architecture
+Bank bin to the ``bin_update`` register        One cycle, with up to 1.2 mm of wire
+Macro ``A_DOUT`` to its capture register       About 1.3 ns after the macro's 6.4 ns
+Hold at macro ``A_DIN``, ``A_BM``, ``A_ADDR``  0.7 to 1.05 ns, met by the early macro clock
+============================================== ===========================================
+
+Placed timing at the slow corner, with scan flip-flops, clock gates, derates
+and uncertainty, must come within 5% of the period (WNS no worse than
+-0.43 ns) before routing starts.
