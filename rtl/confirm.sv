@@ -380,8 +380,14 @@ module confirm #(
       if (pass_begin && next_state == FETCH) begin
         code_valid <= 4'd0;
       end else if (state == FETCH && fetch_armed && read_pass == code_pass_wanted) begin
-        code_chips[16 * read_seg +: 16] <= lane_chips[code_lane];
-        code_valid[read_seg] <= 1'b1;
+        // Each segment is written by a constant select, because a variable part-select
+        // on the left maps to a shift that the netlist simulation reads wrongly.
+        for (int segment = 0; segment < 4; segment++) begin
+          if (read_seg == 2'(segment)) begin
+            code_chips[16 * segment +: 16] <= lane_chips[code_lane];
+            code_valid[segment] <= 1'b1;
+          end
+        end
       end
     end
   end
