@@ -100,7 +100,6 @@ module cleavers_cs_tb;
   longint      sample_edges = 0;
   bit          reset_checks_armed = 1'b0;
   int          core_reset_count = 0;
-  int          sample_reset_count = 0;
   longint      core_release_edge = 0;
 
   // Sample source, and the FIFO write side's release two edges after both resets rise
@@ -114,14 +113,12 @@ module cleavers_cs_tb;
   longint      last_take_edge = 0;
   int          cadence = 0;
   realtime     valid_edge_time = 0.0;
-  bit          valid_edge_known = 1'b0;
 
   // Command side
   logic [31:0] cmd_queue[$];
   int          cmd_gap_percent = 0;
   int          cmd_remaining = 0;
   longint      headers_accepted = 0;
-  longint      words_accepted = 0;
   longint      header_edge = 0;
   int unsigned header_samples = 0;
 
@@ -143,7 +140,6 @@ module cleavers_cs_tb;
   // Last response taken by a test
   logic [31:0] resp_header = 32'd0;
   logic [31:0] resp_data[0:3];
-  bit          resp_ok = 1'b0;
 
   // Background command traffic
   bit          traffic_on = 1'b0;
@@ -249,8 +245,8 @@ module cleavers_cs_tb;
   endfunction
 
   task automatic finish_run();
-    note($sformatf("end of %s: %0d checks, %0d failed, %0d samples taken, %0d reports, simulated %0.3f ms",
-                   test_name, checks, errors, samples_total, reports_received, $realtime / 1.0e6));
+    note($sformatf("end of %s: %0d checks, %0d failed, %0d samples taken, %0d dropped in resets, %0d report words, simulated %0.3f ms",
+                   test_name, checks, errors, samples_total, samples_dropped, reports_received, $realtime / 1.0e6));
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
     else if (checks == 0)
@@ -375,7 +371,6 @@ module cleavers_cs_tb;
       smp_valid <= 1'b1;
       {smp_i, smp_q} <= sample_value(samples_taken);
       valid_edge_time = $realtime + SAMPLE_PERIOD;
-      valid_edge_known = 1'b1;
     end else begin
       smp_valid <= 1'b0;
       {smp_i, smp_q} <= 8'($urandom);
@@ -457,11 +452,10 @@ module cleavers_cs_tb;
       cmd_remaining = 0;
     end else begin
 
-      // Command word moved
+      // Count a command word that moved
       if (cmd_valid && cmd_ready) begin
         if (cmd_queue.size() != 0)
           void'(cmd_queue.pop_front());
-        words_accepted++;
         if (cmd_remaining == 0) begin
           headers_accepted++;
           header_edge = core_edges;
@@ -472,7 +466,7 @@ module cleavers_cs_tb;
         end
       end
 
-      // Report word held or moved
+      // Check a held report word and take a moved one
       if (rpt_wait && !(rpt_valid && rpt_data == rpt_wait_data))
         fail("link.rpt_hold", $sformatf("report word %08h withdrawn or changed to %08h (valid %0d) before it was taken",
                                         rpt_wait_data, rpt_data, rpt_valid));
@@ -515,7 +509,6 @@ module cleavers_cs_tb;
   task automatic take_response(string label, int timeout = 4000);
     int cycles = 0;
     int length = 0;
-    resp_ok = 1'b0;
     while (response_words.size() == 0) begin
       @(posedge core_clk);
       cycles++;
@@ -532,7 +525,6 @@ module cleavers_cs_tb;
       else
         void'(response_words.pop_front());
     end
-    resp_ok = 1'b1;
   endtask
 
   task automatic expect_silence(string label, int cycles);
@@ -671,7 +663,7 @@ module cleavers_cs_tb;
     core_release_edge = core_edges;
   endtask
 
-  // Core reset of the minimum length from a chosen time; a header waits on cmd_valid through it
+  // Core reset of the minimum length from a chosen time, with a header waiting on cmd_valid through it
   task automatic core_reset_at(realtime t, bit post_header);
     realtime start = clear_of_edges(t);
     wait_until(start);
@@ -686,12 +678,11 @@ module cleavers_cs_tb;
     realtime start = clear_of_edges(t);
     wait_until(start);
     sample_rst_n = 1'b0;
-    sample_reset_count++;
     wait_until(clear_of_edges(start + RESET_LENGTH));
     sample_rst_n = 1'b1;
   endtask
 
-  // First header after a core reset: taken on the first edges after the two-edge release
+  // First header after a core reset, taken on the first edges after the two-edge release
   task automatic check_first_header(string label);
     longint edge_after = 0;
     take_response(label);
@@ -886,7 +877,7 @@ module cleavers_cs_tb;
           "candidate.position", $sformatf("position %0d outside the window", position));
   endfunction
 
-  // Consume the search's reports; expected_status -1 takes any ending
+  // Consume the search's reports, taking any ending when expected_status is -1
   task automatic finish_search(int s, int expected_status, bit compare, output int status, output int candidates);
     int base = rpt_first[s];
     int expected_words = rpt_count[s];
@@ -1037,7 +1028,7 @@ module cleavers_cs_tb;
                     applied_low - 1, applied_high - 1));
   endtask
 
-  // Commands beside a running search: 1 status polls, 2 bin reads in the dwell
+  // Commands beside a running search (mode 1 status polls, mode 2 bin reads in the dwell)
   task automatic search_side(int s, int mode);
     longint dwell_end = 0;
     longint n = 0;
@@ -1063,7 +1054,7 @@ module cleavers_cs_tb;
     end
   endtask
 
-  // Every window position after the search; an earlier search of the case stops when its successor is due
+  // Every window position after the search. An earlier search of the case stops when its successor is due.
   task automatic check_bins(int s, int unsigned next_start);
     int read_count = 0;
     int position = 0;
@@ -1179,26 +1170,44 @@ module cleavers_cs_tb;
     return int'($floor((3.0 * SAMPLE_PERIOD) / (period_ns / 2.0 + 0.173))) + 1;
   endfunction
 
+  // Assertion time of a reset step. The first steps move the assertion across a sample write.
+  // The last twelve place the release so that the next sample falls on edge 1 to 4 after it,
+  // where edges 1 and 2 must drop the sample and edge 3 must take it as sample 0.
+  function automatic realtime reset_step_time(int step);
+    int late = step - sweep_steps();
+    if (late < 0)
+      return next_valid_edge($realtime + SAMPLE_PERIOD * 2.0) + sweep_offset(step);
+    return next_valid_edge($realtime + SAMPLE_PERIOD * 6.0) -
+           (real'(late / 3) + 0.2 + 0.3 * real'(late % 3)) * SAMPLE_PERIOD - RESET_LENGTH;
+  endfunction
+
+  function automatic string reset_step_name(int step);
+    int late = step - sweep_steps();
+    if (late < 0)
+      return $sformatf("asserted %0.2f ns from a sample write", sweep_offset(step));
+    return $sformatf("released with the next sample on edge %0d after release", late / 3 + 1);
+  endfunction
+
   task automatic run_reset_core_test();
     realtime t = 0.0;
     read_id("reset_core.id");
     sample_from_case = 1'b0;
     sample_enable = 1'b1;
     rpt_mode = 1;
-    for (int step = 0; step < sweep_steps(); step++) begin
+    for (int step = 0; step < sweep_steps() + 12; step++) begin
       stage = $sformatf("core reset %0d", step);
       push_cfg_group(0);
       traffic_on = 1'b1;
       core_cycles($urandom_range(400, 150));
-      t = next_valid_edge($realtime + SAMPLE_PERIOD * 2.0) + sweep_offset(step);
+      t = reset_step_time(step);
       core_reset_at(t, 1'b1);
       traffic_on = 1'b0;
       check_first_header("reset_core.first_header");
       check_sample_count("reset_core.sample_count");
       check_reset_registers("reset_core.registers");
       check(search_words.size() == 0, "reset_core.reports", "search report after a core reset");
-      note($sformatf("core reset %0d at %0.2f ns from a sample write checked, %0d background responses so far", step,
-                     sweep_offset(step), traffic_responses));
+      note($sformatf("core reset %0d %s checked, %0d background responses so far", step, reset_step_name(step),
+                     traffic_responses));
     end
 
     // Replay from a reset whose first sample lands on the first edge after release
@@ -1227,25 +1236,25 @@ module cleavers_cs_tb;
     sample_from_case = 1'b0;
     sample_enable = 1'b1;
     rpt_mode = 1;
-    for (int step = 0; step < sweep_steps(); step++) begin
+    for (int step = 0; step < sweep_steps() + 12; step++) begin
       stage = $sformatf("sample reset %0d", step);
       traffic_on = 1'b1;
       core_cycles($urandom_range(400, 150));
-      t = next_valid_edge($realtime + SAMPLE_PERIOD * 2.0) + sweep_offset(step);
+      t = reset_step_time(step);
       sample_reset_at(t);
       core_cycles($urandom_range(60, 10));
       traffic_stop("reset_sample.links");
       check_sample_count("reset_sample.sample_count");
       check_case_registers(0, "reset_sample.registers");
       check(search_words.size() == 0, "reset_sample.reports", "search report without a search");
-      note($sformatf("sample reset %0d at %0.2f ns from a sample write checked, %0d background responses so far", step,
-                     sweep_offset(step), traffic_responses));
+      note($sformatf("sample reset %0d %s checked, %0d background responses so far", step, reset_step_name(step),
+                     traffic_responses));
     end
 
-    // Sample reset in the dwell
+    // Abort a search in the dwell by a sample reset
     stage = "sample reset in the dwell";
     sample_from_case = 1'b1;
-    t = next_valid_edge($realtime) - 2.5 * SAMPLE_PERIOD - RESET_LENGTH;
+    t = next_valid_edge($realtime + 4.0 * SAMPLE_PERIOD) - 2.5 * SAMPLE_PERIOD - RESET_LENGTH;
     sample_reset_at(t);
     search_finished = 1'b0;
     start_search(0);
@@ -1261,7 +1270,7 @@ module cleavers_cs_tb;
     check_sample_count("reset_sample.sample_count");
     check_case_registers(0, "reset_sample.registers");
 
-    // Sample reset while the candidates are reported slowly
+    // Abort a search in its report by a sample reset
     stage = "sample reset in the report";
     search_finished = 1'b0;
     start_search(0);
@@ -1295,13 +1304,16 @@ module cleavers_cs_tb;
     realtime t = 0.0;
     realtime offset = 0.0;
     int activity = 0;
-    int status = 0;
-    int candidates = 0;
+    int searches_left = 2;
     longint span = 0;
     read_id("reset_both.id");
     sample_enable = 1'b1;
     for (int round = 0; round < 5; round++) begin
       activity = $urandom_range(2);
+      if (activity == 1 && searches_left == 0)
+        activity = 0;
+      if (activity == 1)
+        searches_left--;
       offset = (round == 0) ? 0.0 : real'($urandom_range(300)) - 150.0;
       stage = $sformatf("both resets %0d, activity %0d", round, activity);
       push_cfg_group(0);
@@ -1313,11 +1325,11 @@ module cleavers_cs_tb;
         core_cycles($urandom_range(3000, 100));
       end else if (activity == 1) begin
         sample_from_case = 1'b1;
-        t = next_valid_edge($realtime) - 2.5 * SAMPLE_PERIOD - RESET_LENGTH;
+        t = next_valid_edge($realtime + 4.0 * SAMPLE_PERIOD) - 2.5 * SAMPLE_PERIOD - RESET_LENGTH;
         sample_reset_at(t);
         search_finished = 1'b0;
         start_search(0);
-        span = longint'(search_dwell(0) + 4) * search_subframe_samples(0) + 4;
+        span = longint'(search_dwell(0) + 4) * search_subframe_samples(0) + 400;
         traffic_on = ($urandom_range(1) == 1);
         wait_samples(start_t[0] + int'($urandom_range(int'(span))));
       end else begin
@@ -1415,7 +1427,7 @@ module cleavers_cs_tb;
     sample_enable = 1'b1;
     check_reset_registers("link.reset_values");
 
-    // Writable bits and read-back
+    // Check writable bits and read-back
     for (int a = 1; a <= 7; a++) begin
       write_reg(16'(a), 32'hFFFF_FFFF);
       expect_reg(16'(a), reg_mask[a], "link.write_mask");
@@ -1424,7 +1436,7 @@ module cleavers_cs_tb;
     end
     restore_defaults();
 
-    // Read-only registers
+    // Refuse writes to read-only registers
     for (int a = 0; a <= 10; a++) begin
       if (a >= 1 && a <= 7)
         continue;
@@ -1433,7 +1445,7 @@ module cleavers_cs_tb;
     expect_reg(REG_ID, {24'h435301, 8'(lanes)}, "link.read_only");
     expect_reg(REG_STATUS, 32'd0, "link.read_only");
 
-    // Arguments out of range
+    // Refuse arguments out of range
     stage = "link arguments";
     malformed({OP_READ_REG, 8'd0, 16'h000B}, 0, 8'd3, "link.range");
     malformed({OP_READ_REG, 8'd0, 16'hFFFF}, 0, 8'd3, "link.range");
@@ -1447,7 +1459,7 @@ module cleavers_cs_tb;
     check(resp_header == {RPT_BIN_DATA, 8'd1, 16'd6399}, "link.range",
           $sformatf("READ_BIN 6399 answered by %08h %08h", resp_header, resp_data[0]));
 
-    // Unknown opcodes, their payload discarded
+    // Discard the payload of unknown opcodes
     stage = "link unknown opcodes";
     malformed({8'h00, 8'd0, 16'h0001}, 0, 8'd1, "link.unknown");
     malformed({8'h08, 8'd2, 16'h0000}, 2, 8'd1, "link.unknown");
@@ -1455,7 +1467,7 @@ module cleavers_cs_tb;
     malformed({8'h81, 8'd3, 16'h0001}, 3, 8'd1, "link.unknown");
     malformed({8'hFF, 8'd255, 16'hFFFF}, 255, 8'd1, "link.unknown");
 
-    // Wrong lengths
+    // Refuse wrong lengths
     stage = "link lengths";
     malformed({OP_WRITE_REG, 8'd0, REG_SUBFRAME_CHIPS}, 0, 8'd2, "link.length");
     malformed({OP_WRITE_REG, 8'd2, REG_SUBFRAME_CHIPS}, 2, 8'd2, "link.length");
@@ -1470,7 +1482,7 @@ module cleavers_cs_tb;
     read_status(status, cycles, count, "link.length");
     check(status == 32'd0, "link.length", $sformatf("STATUS %08h after refused commands", status));
 
-    // Invalid configurations at START
+    // Refuse invalid configurations at START
     stage = "link configuration";
     begin
       int bad[5][4] = '{'{255, 0, 128, 1}, '{6401, 0, 128, 1}, '{256, 0, 127, 1}, '{256, 129, 128, 1},
@@ -1486,7 +1498,7 @@ module cleavers_cs_tb;
       end
     end
 
-    // Late START
+    // Refuse a late START
     stage = "link late start";
     set_search_config(256, 0, 128, 1);
     cfg_shadow[0][1] = 32'd256;
@@ -1504,11 +1516,11 @@ module cleavers_cs_tb;
     read_status(status, cycles, count, "link.late");
     check(status[0] == 1'b0, "link.late", "search running after a late START");
 
-    // ABORT while idle
+    // Ignore ABORT while idle
     push_word({OP_ABORT, 24'd0});
     framing_probe("link.abort_idle");
 
-    // Refusals while a search runs, then ABORT
+    // Refuse changes while a search runs, then abort it
     stage = "link busy";
     search_finished = 1'b0;
     start_link_search(0, 30);
@@ -1542,7 +1554,7 @@ module cleavers_cs_tb;
     push_word({OP_ABORT, 24'd0});
     framing_probe("link.abort_idle");
 
-    // Whole search under long report stalls, with commands between its reports
+    // Run a whole search under long report stalls, with commands between its reports
     stage = "link search under back-pressure";
     search_finished = 1'b0;
     rpt_mode = 2;
@@ -1564,7 +1576,7 @@ module cleavers_cs_tb;
           $sformatf("search ended with status %0d and %0d candidates", result, candidates));
     rpt_mode = 0;
 
-    // ABORT while the candidates wait on the report link
+    // Abort while the candidates wait on the report link
     stage = "link abort in the report";
     search_finished = 1'b0;
     start_link_search(0, 20);
@@ -1579,7 +1591,7 @@ module cleavers_cs_tb;
     check(result == 1 && candidates < 8, "link.abort_report",
           $sformatf("status %0d after %0d candidates", result, candidates));
 
-    // Report queue full: headers stop, nothing lost or reordered
+    // Fill the report queue, then check that nothing is lost or reordered
     stage = "link report queue";
     rpt_block = 1'b1;
     core_cycles(4);
@@ -1600,7 +1612,7 @@ module cleavers_cs_tb;
     end
     rpt_mode = 0;
 
-    // Core reset after each word of a command packet
+    // Reset the core after each word of a command packet
     stage = "link command cut by reset";
     for (int cut = 1; cut <= 3; cut++) begin
       push_word({OP_WRITE_CODE, 8'd2, 16'd3});
@@ -1624,7 +1636,7 @@ module cleavers_cs_tb;
       expect_reg(REG_DWELL, 32'd4, "link.cmd_cut");
     end
 
-    // Core reset after each word of a report packet
+    // Reset the core after each word of a report packet
     stage = "link report cut by reset";
     for (int cut = 1; cut <= 3; cut++) begin
       rpt_block = 1'b1;
@@ -1693,7 +1705,7 @@ module cleavers_cs_tb;
     else if (test_name != "link")
       abandon("case.missing", $sformatf("run %s needs +case", test_name));
 
-    // Watchdog from the length of the case
+    // Set the watchdog from the length of the case
     watchdog_ns = 15.0e6;
     if (case_loaded) begin
       longint last = 0;
