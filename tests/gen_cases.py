@@ -29,8 +29,10 @@
 #
 # A file can hold several searches one after the other. A later start line
 # follows the previous search's rpt lines, and its K lies after that search's
-# last sample. Every case has T >= 160, so a replay right after a sample reset
-# is exact, and a subframe of 256 to 512 chips. Samples run at the real rate.
+# last sample. Every case but random_2 has T >= 160, so a replay right after a
+# sample reset is exact. random_2 starts early (T below 64) to see the window
+# slots that the core reset cleared, and is replayed only after a core reset.
+# Subframes are 256 to 512 chips, and samples run at the real rate.
 #
 # This generator writes every smp line first, then for each search its start,
 # rpt, bin_dwell and bin lines.
@@ -189,6 +191,7 @@ class Case:
         self.searches = []
         self.samples = None
         self.failures = 0
+        self.early_start = False
 
     def add_search(self, T, K):
         self.searches.append({"T": T, "K": K})
@@ -284,8 +287,9 @@ def check_search_end(case):
         words = search["detail"]["words"]
         case.check("search %d ends with SEARCH_END 0, T, 8" % number,
                    words[-3:] == [0x91020000, search["T"], 8] and len(words) == 75)
-        case.check("search %d start K < T - 8, T >= 160" % number,
-                   search["K"] < search["T"] - 8 and search["T"] >= 160)
+        lowest = 24 if case.early_start else 160
+        case.check("search %d start K < T - 8, T >= %d" % (number, lowest),
+                   search["K"] < search["T"] - 8 and search["T"] >= lowest)
 
 
 # Cases
@@ -325,20 +329,32 @@ def case_workload():
     return case
 
 
-def case_random(name, seed):
+def case_random(name, seed, early_start=False):
     rng = random.Random(seed)
     P = rng.randint(256, 512)
     wl = rng.randint(128, P)
     ws = rng.randint(0, P - wl)
+
+    # An early start lets the first window positions see the slots that the reset cleared,
+    # and a single dwell subframe leaves those positions' bins undiluted by later ones
+    if early_start:
+        ws = 0
     config = {"P": P, "ws": ws, "wl": wl, "D": rng.randint(1, 4), "L": rng.randint(0, 7),
               "margin": rng.randint(4, 16)}
+    if early_start:
+        config["D"] = 1
     carrier_hz = rng.uniform(-20000.0, 20000.0)
     config["Delta"] = carrier_step(carrier_hz, P)
     sigma = rng.uniform(0.5, 1.2)
     case = Case(name, ["Random configuration, %.0f Hz carrier, noise sigma %.2f." % (carrier_hz, sigma)],
                 config, random_codes(seed + 1))
-    T = rng.randint(160, 400)
-    case.add_search(T, T - rng.randint(9, 120))
+    case.early_start = early_start
+    if early_start:
+        T = rng.randint(24, 60)
+        case.add_search(T, T - rng.randint(9, T - 1))
+    else:
+        T = rng.randint(160, 400)
+        case.add_search(T, T - rng.randint(9, 120))
 
     # Place cells apart from each other inside the window
     cells = []
@@ -502,7 +518,7 @@ CASES = {
     "normal": case_normal,
     "workload": case_workload,
     "random_1": lambda: case_random("random_1", 602),
-    "random_2": lambda: case_random("random_2", 605),
+    "random_2": lambda: case_random("random_2", 605, early_start=True),
     "r1_decay": case_r1_decay,
     "quadruple": case_quadruple,
     "alignment": case_alignment,
