@@ -1,0 +1,82 @@
+# Cleavers-CS clock trees
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $flow(build)/3_place.odb
+set_dont_use $flow(dont_use)
+
+# Build both trees
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at
+# eight sinks. Non-default rules are left off, as repair after the tree then
+# stops on them (ODB-0445).
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -balance_levels -apply_ndr none
+repair_clock_nets
+global_connect
+
+# Time against the built tree, with port budgets from the mean register arrival
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock the memories about 0.5 ns ahead of their registers
+# The read data needs the time after the macro's 6.4 ns access, and A_DIN and
+# A_BM need up to 1.05 ns of hold, which an early clock gives without delay
+# cells. Each A_CLK moves up its branch of the tree to the first buffer that
+# switches early enough. The buffers that repair then puts on the longer net
+# take back about 0.15 ns, hence the larger lead asked for.
+set lead 0.65
+set target [expr {[mean_clock_arrival core_clk $flow(report_corner)] - $lead}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm A_CLK]
+  set net [$clock_pin getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set buffer [$driver getInst]
+    set pin [get_pins "[string map {\\ {}} [$buffer getName]]/[[$driver getMTerm] getName]"]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $flow(report_corner)]
+    if {[sta::time_sta_ui $arrival] <= $target} break
+    set input [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    set net [$input getNet]
+  }
+  if {$net ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  puts "clock: [$inst getName] A_CLK on [$net getName]"
+}
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $flow(reports)/4_cts_skew.rpt
+report_clock_latency -digits 3 >> $flow(reports)/4_cts_skew.rpt
+
+# Report the memories' clock against the registers' mean
+set handle [open $flow(reports)/4_cts_skew.rpt a]
+puts $handle "core_clk mean register arrival [format %.3f [mean_clock_arrival core_clk $flow(report_corner)]] ns at $flow(report_corner)"
+foreach cell [get_cells -hierarchical *u_macro] {
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins [get_full_name $cell]/A_CLK] vertices] 0] rise] core_clk $flow(report_corner)]
+  puts $handle "[get_full_name $cell] A_CLK [format %.3f [sta::time_sta_ui $arrival]] ns"
+}
+close $handle
+
+# Repair setup, then hold at both corners
+repair_setup 100
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# Check and report
+estimate_parasitics -placement
+check_constraints
+check_macros
+check_supplies
+report_stage_timing 4_cts
+report_design_area
+save_stage 4_cts

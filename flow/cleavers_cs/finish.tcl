@@ -1,0 +1,27 @@
+# Cleavers-CS final views
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $flow(build)/5_route.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+
+# Time on extracted parasitics at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $flow(build)/6_final.spef
+check_constraints
+check_macros
+check_supplies
+report_stage_timing 6_final
+
+# Write the database, the netlist and the DEF
+save_stage 6_final
+write_verilog $flow(build)/6_final.v
+write_def $flow(build)/6_final.def
+
+# Stream out with the cells' and the memory's own layouts
+set lefs [join [list $flow(kit)/sg13g2_tech.lef $flow(kit)/sg13g2_stdcell.lef {*}[lmap macro $flow(macros) { string cat $flow(kit)/$macro.lef }]] ,]
+set layouts [join [list $flow(kit)/sg13g2_stdcell.gds {*}[lmap macro $flow(macros) { string cat $flow(kit)/$macro.gds }]] ,]
+exec klayout -zz -rd def=$flow(build)/6_final.def -rd lefs=$lefs -rd gds=$layouts \
+  -rd map=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map -rd out=$flow(build)/6_final.gds \
+  -r $flow_dir/def2gds.py >@ stdout 2>@ stderr

@@ -1,0 +1,41 @@
+# Cleavers-CS placement
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $flow(build)/2_floorplan.odb
+set_dont_use $flow(dont_use)
+
+# Place timing-driven, at a density that leaves room for repair buffers
+# The units get no placement region. Regions make the global placer diverge
+# inside the L (GPL-0305, with a negative region utilization), and the fixed
+# memories, the pins and the keep-outs already pull each unit to its place.
+set density 0.60
+global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+global_connect
+check_supplies pins
+
+# Stitch eight chains by location, the sample_clk flops on a chain of their own
+stitch_scan_chains 8 $flow(reports)/scan_chains.rpt
+save_stage 3_1_global_place
+check_constraints
+
+# Buffer and size for slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design -match_cell_footprint
+
+# Legalize, then repair setup and legalize again
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_setup 200
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check and report
+global_connect
+estimate_parasitics -placement
+check_constraints
+check_macros
+check_supplies
+report_stage_timing 3_place
+report_design_area
+save_stage 3_place

@@ -1,0 +1,52 @@
+# Cleavers-CS routing
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $flow(build)/4_cts.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_dont_use $flow(dont_use)
+
+# Route signals on Metal2 to Metal5 and clocks from Metal3, leaving TopMetal1 to the grid
+set_routing_layers -signal $flow(route_bottom)-$flow(route_top) -clock $flow(clock_bottom)-$flow(route_top)
+
+# Reserve track capacity where the router needs it
+# Metal2 carries most pin access, and a crowded Metal2 slows detailed routing
+# more than anything else, so global routing leaves half of it free. Metal5 is
+# the only layer over the memories and keeps nearly all of its tracks.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
+
+# Route globally, leaving the last overflow to the detailed router
+# The gcells on the memories' edges at the channel mouths have no horizontal
+# track below Metal5, and a few hundred nets cross them. The overflow is
+# reported and detailed routing clears it or fails on it.
+global_route -congestion_report_file $flow(reports)/5_congestion.rpt -allow_congestion
+
+# Repair timing on the global routes, then legalize and reroute only what moved
+estimate_parasitics -global_routing
+repair_setup 20 global_routing
+repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
+
+# Repair antennas with diodes
+repair_antennas -iterations 5 -ratio_margin 10
+global_connect
+
+# Fill the rows before detailed routing, which keeps the fill clean
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# Route
+detailed_route -output_drc $flow(reports)/5_route_drc.rpt -output_maze $flow(reports)/5_route_maze.log -verbose 1
+check_antennas -report_file $flow(reports)/5_antennas.rpt
+
+# Check and report
+estimate_parasitics -global_routing
+check_supplies
+report_stage_timing 5_route
+save_stage 5_route

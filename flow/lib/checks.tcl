@@ -1,0 +1,64 @@
+# Flow checks that stop a stage
+
+# Every endpoint has a clock or a bound, and the timer sees no loop or unclocked register
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set output [utl::teeStringEnd]
+  set problems [regexp -all -inline -line {^Warning:.*$} $output]
+  if {[llength $problems]} { flow_fail "constraints: [join $problems {; }]" }
+  puts "check: every endpoint is constrained"
+}
+
+# Macros lie inside the core, on the grid, apart, fixed, and upright or mirrored in x
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { flow_fail "macro $name is not fixed" }
+    if {[$inst getOrient] ni {R0 MX}} { flow_fail "macro $name is [$inst getOrient], only R0 or MX keep its pins usable" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      flow_fail "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} { flow_fail "macro $name is off the manufacturing grid" }
+    foreach other $boxes {
+      lassign $other other_name other_box
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        flow_fail "macros $name and $other_name overlap"
+      }
+    }
+    lappend boxes [list $name $box]
+  }
+  puts "check: [llength $boxes] macros are legal"
+}
+
+# Every supply pin is on its net and, unless only pins are asked for, the grid reaches it
+proc check_supplies {{grid full}} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        flow_fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+  if {$grid eq "pins"} {
+    puts "check: every supply pin is on its net"
+    return
+  }
+  foreach net {VDD VSS} {
+    if {$grid eq "floorplan"} {
+      check_power_grid -net $net -floorplanning
+    } else {
+      check_power_grid -net $net
+    }
+  }
+  puts "check: every supply pin reaches the grid"
+}
