@@ -97,7 +97,7 @@ check-floorplan-bad: $(FLOW_BUILD)/3_place.odb
 
 # Landing checks
 ci:
-	$(SIGNOFF) run signoff/cleavers_cs.toml --only lock,design,bench --out build/signoff_ci_bench -j $(FLOW_THREADS)
+	$(SIGNOFF) run signoff/cleavers_cs.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_bench -j 8
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place
 	$(SIGNOFF) run signoff/cleavers_cs.toml --early $(FLOW_BUILD)/3_place.odb -j $(FLOW_THREADS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan check-floorplan-bad
