@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all help model-test model-test-bad cases bench lanes signoff
+.PHONY: all help model-test model-test-bad cases bench lanes signoff picture
 
 all: help
 
@@ -34,3 +34,8 @@ bench:
 
 lanes:
 	tests/run_lanes.sh 3 4 5
+
+# Layout picture of the placed design, committed under runs/
+picture: $(FLOW_BUILD)/3_place.odb
+	PICTURE_DB=$(FLOW_BUILD)/3_place.odb PICTURE_DUMP=$(FLOW_BUILD)/picture.txt $(OPENROAD) -no_init -exit scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/picture.txt runs/layout_place.png

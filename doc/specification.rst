@@ -279,18 +279,20 @@ with every flip-flop counted at its scan area, plus the macro area, over the
 L-shaped core. The floorplan stage computes the outline from the synthesized
 netlist at 52%.
 
-At three lanes (floorplan of commit ``b063fd0``'s RTL):
+At three lanes (the floorplan of the RTL at commit ``ee0b752``, from
+``build/cleavers_cs/reports/outline.rpt``):
 
-======================================= ==================
+======================================= ==========================
 Quantity                                Value
-======================================= ==================
-Standard cells, flip-flops at scan area 0.673 mm2
+======================================= ==========================
+Standard cells, flip-flops at scan area 0.674 mm2
 Eight macros (784.48 x 191.34 um each)  1.201 mm2
-L-shaped core at 52%                    3.603 mm2
-Die bounding box                        2,363.04 x 1,818.18 um
+L-shaped core at 52%                    3.604 mm2
+Die bounding box                        2,363.52 x 1,818.18 um
 Notch                                   827.52 x 729.54 um
+Die area of the L                       3.694 mm2
 Core margins                            10.08 um in x, 11.34 um in y
-======================================= ==================
+======================================= ==========================
 
 The width solves ``(W - 2 mx)(W / 1.3 - 2 my) - 0.14 W^2 / 1.3`` equal to the
 core area, snapped to the 0.48 um site pitch, and the height is rounded to
