@@ -48,3 +48,13 @@ cand_capture        540
 smp_fifo            492
 bin_bank (each)     71
 =================== ========
+
+sky130 reference
+----------------
+
+The reference synthesis (``make synth-sky130``, ``flow/synth_sky130.tcl``)
+of the RTL at ``ee0b752``, with two ``sky130_sram_2kbyte_1rw1r_32x512_8`` for
+each memory and ``sky130_fd_sc_hd__sdlclkp_1`` for each clock gate, holds
+43,690 cells: 16 macros, 65 clock gates, 2,547 buffers, 19 tie cells and 6,257
+flip-flops, in 4,890,139 um2 with the macros. The sky130 netlist has not been
+simulated yet.
