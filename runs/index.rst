@@ -13,7 +13,8 @@ First synthesis, ``b063fd0`` synthesis                                          
 Four lanes, before b063fd0   placement -0.496     -2.28                                                         first placement
 Three lanes, ``4b4935d``     placement -0.792     -27.27                                                        first placement
 Three lanes, ``df5765c``     placement -0.078     -0.08                                                         first placement
-Three lanes, ``ee0b752``     placement 0.000      0.00      not repaired                        52.27% over the L first placement
+Three lanes, ``ee0b752``     placement 0.000      0.00      not repaired                        54.0% over the L  first placement
+CI, ``9f7f005``              placement 0.000      0.00      not repaired                        54.0% over the L  this table
 ============================ ========= ========== ========= ================ ========== ===== ================= =========================
 
 Not run yet: routing, GDS, DRC, LVS, the full sign-off run.

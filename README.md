@@ -22,14 +22,14 @@ Figures are from the runs named, on the commit given (see `runs/`).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | placed setup WNS 0.000 ns, TNS 0.00 ns at slow_1p08V_125C (target at placement -0.43 ns) | `make place` in `.ci/run`, `e62f9b1` |
-| Sample clock | 20.48 MHz, asynchronous | constrained, crossings bounded to one core period; sdc, constrained and exceptions pass in `func` and `shift` | `signoff --early`, `3c072bd` |
-| Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles`); 32 and 28 at four and five lanes | `make bench`, `make lanes`, `2c393e1` |
+| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | placed setup WNS 0.000 ns, TNS 0.00 ns at slow_1p08V_125C (target at placement -0.43 ns) | `make place` in `.ci/run`, `9f7f005` |
+| Sample clock | 20.48 MHz, asynchronous | constrained, crossings bounded to one core period; sdc, constrained and exceptions pass in `func` and `shift` | `signoff --early` in `.ci/run`, `9f7f005` |
+| Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles`); 32 and 28 at four and five lanes | bench in `.ci/run`, `9f7f005`; `make lanes`, `82f2f29` |
 | Size | about 33,000 cells, LANES 3 to 5 | 39,337 cells (36,237 without buffers and ties) at LANES = 3 | first synthesis, `b063fd0` |
-| Outline | L, 1.3:1, notch 35% x 40% | 2,363.52 x 1,818.18 um bounding box, notch 827.52 x 729.54 um, L-shaped die 3.694 mm2, core 3.604 mm2 | `make floorplan`, `e62f9b1` |
-| Utilization | 52% at the floorplan | 52.0% over the L at the floorplan, 54.0% placed | `make floorplan`, `make check-floorplan`, `e62f9b1` |
-| Bench | self-checking, 12 runs under 40 s | 12 of 12 pass, about 19 s of simulation | `make bench`, `2c393e1` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; survivors listed below | `signoff --only coverage,mutants`, `2c393e1` |
+| Outline | L, 1.3:1, notch 35% x 40% | 2,363.52 x 1,818.18 um bounding box, notch 827.52 x 729.54 um, L-shaped die 3.694 mm2, core 3.604 mm2 | `make floorplan` in `.ci/run`, `9f7f005` |
+| Utilization | 52% at the floorplan | 52.0% over the L at the floorplan, 54.0% placed | `make check-floorplan` in `.ci/run`, `9f7f005` |
+| Bench | self-checking, 12 runs under 40 s | 12 of 12 pass, about 19 s of simulation | bench in `.ci/run`, `9f7f005` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass, with 2 survivors listed below | coverage and mutants in `.ci/run`, `9f7f005` |
 | Static IR drop | 3% per rail | not run yet | |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as built; no TopMetal2 | floorplan check |
 | Sign-off | SIGNOFF PASS | not run yet | |
@@ -55,7 +55,8 @@ Figures are from the runs named, on the commit given (see `runs/`).
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/cleavers_cs` |
 | `make check-floorplan` | Floorplan and scan targets on the placed design |
 
-The test command is `make ci`. A stage is redone when the content of its
+The test command is `make ci`; `.ci/run` calls it, and took 10.5 minutes
+on a clean checkout of `9f7f005`. A stage is redone when the content of its
 inputs changes.
 
 ## Layout of the repository
