@@ -366,3 +366,38 @@ Hold at macro ``A_DIN``, ``A_BM``, ``A_ADDR``  0.7 to 1.05 ns, met by the early 
 Placed timing at the slow corner, with scan flip-flops, clock gates, derates
 and uncertainty, must come within 5% of the period (WNS no worse than
 -0.43 ns) before routing starts.
+
+Verification
+------------
+
+The reference model (``model/cleavers_cs_model.py``) computes the report
+words and bins of a search from the samples, the codes and the configuration,
+to the bit. ``tests/gen_cases.py`` builds sample streams of synthetic cells
+(code, position, half-sample alignment, quadruple, carrier offset, noise) and
+writes them with the model's expected words into ``tests/cases``.
+
+The testbench (``tb/cleavers_cs_tb.sv``) plays a case at the real sample rate
+and compares every report word and bin. Its twelve runs:
+
+================= ============ =============================================================
+Run               Case         Checks
+================= ============ =============================================================
+``workload``      workload     Two searches back to back, ``FIGURE sample_cycles``
+``search``        normal       A normal search and every bin of its window
+``search``        random_1, 2  Random configurations; random_2 starts before slot 127 fills
+``reset_core``    normal       Core reset alone, mid-traffic, at each offset of a transfer
+``reset_sample``  normal       Sample reset alone, the same way, and during a search
+``reset_both``    random_1     Both resets from random states and offsets
+``link``                       Malformed and unknown commands, back-pressure, busy
+                               refusals, a core reset after each word of a packet
+``binread``       normal       Bin reads that meet read-modify-writes
+``search``        r1_decay     Finding R1
+``search``        quadruple    Findings R4 and R13, every shift of S1 and S2
+``search``        alignment    Finding R16, both half-sample alignments
+================= ============ =============================================================
+
+``tests/run_lanes.sh`` runs the bench at three, four and five lanes (finding
+R6). Still to be written: the scan shift simulation through every chain, the
+four-state run in which no control output is unknown after reset, the
+report-stream comparison of the sky130 and IHP netlists (finding R9), and the
+remap table with its check.
