@@ -62,8 +62,13 @@ It also allows 200 passes in place of 50.
      - -0.078
      - -0.08
      - ``g_lane[1].u_corr_lane/group_q[4]``
+   * - three lanes, ``ee0b752``, ``make place``
+     - as above
+     - 0.000
+     - 0.00
+     - ``g_lane[0].u_corr_lane/group_i[26]``
 
-Both runs with the present repair meet the target. On ``4b4935d`` the worst
+Every run with the present repair meets the target. On ``4b4935d`` the worst
 paths started at ``u_confirm`` registers, crossed the code table's read
 multiplexer and its select buffers (about 1.3 ns) and ended in the first adder
 stage of a lane. The RTL of ``df5765c`` registers confirmation's code pass
@@ -72,7 +77,11 @@ lane register (-0.078 ns) and the bin update, which meets with 0.01 ns::
 
   3_place: setup WNS -0.078 ns, TNS -0.08 ns at slow, hold -0.243 ns at slow, hold -0.113 ns at fast
   g_lane[1].u_corr_lane/group_q[4]$_DFF_PN0_/D   8.09  8.17  -0.08 (VIOLATED)
-  u_bin_update/bin_value[22]$_DFFE_PN0P_/D       8.05  8.04   0.01 (MET) Hold is not repaired before the clock tree, so the
+  u_bin_update/bin_value[22]$_DFFE_PN0P_/D       8.05  8.04   0.01 (MET)
+
+On ``ee0b752`` every setup endpoint meets at placement. The worst one,
+``g_lane[0].u_corr_lane/group_i[26]`` from ``u_corr_sched/busy``, meets with
+less than 0.01 ns, and ``u_bin_update/bin_value[22]`` with 0.02 ns. Hold is not repaired before the clock tree, so the
 placed hold slack (-0.469 ns at slow, -0.195 ns at fast) is not a result.
 
 Layout

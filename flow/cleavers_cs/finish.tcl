@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $flow(build)/6_final.spef
+read_spef $flow(build)/6_final.spef
 check_constraints
 check_macros
 check_supplies
@@ -20,8 +21,11 @@ write_verilog $flow(build)/6_final.v
 write_def $flow(build)/6_final.def
 
 # Stream out with the cells' and the memory's own layouts
-set lefs [join [list $flow(kit)/sg13g2_tech.lef $flow(kit)/sg13g2_stdcell.lef {*}[lmap macro $flow(macros) { string cat $flow(kit)/$macro.lef }]] ,]
-set layouts [join [list $flow(kit)/sg13g2_stdcell.gds {*}[lmap macro $flow(macros) { string cat $flow(kit)/$macro.gds }]] ,]
-exec klayout -zz -rd def=$flow(build)/6_final.def -rd lefs=$lefs -rd gds=$layouts \
-  -rd map=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map -rd out=$flow(build)/6_final.gds \
+# The DEF reader takes relative LEF paths from the DEF's folder, so every path is absolute.
+set kit [file normalize $flow(kit)]
+set build [file normalize $flow(build)]
+set lefs [join [list $kit/sg13g2_tech.lef $kit/sg13g2_stdcell.lef {*}[lmap macro $flow(macros) { string cat $kit/$macro.lef }]] ,]
+set layouts [join [list $kit/sg13g2_stdcell.gds {*}[lmap macro $flow(macros) { string cat $kit/$macro.gds }]] ,]
+exec klayout -zz -rd def=$build/6_final.def -rd lefs=$lefs -rd gds=$layouts \
+  -rd map=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map -rd out=$build/6_final.gds \
   -r $flow_dir/def2gds.py >@ stdout 2>@ stderr

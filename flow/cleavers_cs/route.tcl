@@ -25,16 +25,14 @@ set_global_routing_layer_adjustment Metal5 0.05
 global_route -congestion_report_file $flow(reports)/5_congestion.rpt -allow_congestion
 
 # Repair timing on the global routes, then legalize and reroute only what moved
+# Buffers are not removed here, as remove_buffers crashes the global router
+# (GlobalRouter::removeNet) once routes exist.
 estimate_parasitics -global_routing
-repair_setup 20 global_routing
+repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
-global_connect
-
-# Repair antennas with diodes
-repair_antennas -iterations 5 -ratio_margin 10
 global_connect
 
 # Fill the rows before detailed routing, which keeps the fill clean
@@ -43,6 +41,11 @@ global_connect
 
 # Route
 detailed_route -output_drc $flow(reports)/5_route_drc.rpt -output_maze $flow(reports)/5_route_maze.log -verbose 1
+
+# Report antennas on the detailed routes
+# Diodes are not inserted before detailed routing: repair_antennas reroutes
+# them incrementally through the congested mouths, which did not end within
+# 20 minutes.
 check_antennas -report_file $flow(reports)/5_antennas.rpt
 
 # Check and report
