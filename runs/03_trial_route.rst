@@ -1,0 +1,44 @@
+First trial to GDS
+==================
+
+The flow was run once through clock tree, routing and GDS on the RTL of
+``ee0b752``, with the stage scripts as committed in ``7482c96``, to see where
+the routed block stands. It is a trial: the block does not close, and no
+sign-off check beyond those named below has run on it.
+
+======================== ===================== =============================== ==============
+Stage                    Setup WNS / TNS (ns)  Hold slow / fast (ns)           Note
+======================== ===================== =============================== ==============
+Placement                0.000 / 0.00          not repaired                    ideal clocks
+Clock tree               -0.002 / -0.00        +0.126 / +0.020                 403 hold buffers
+Global route estimate    -1.119 / -11.12       +0.104 / -0.078
+Final, extracted         -1.729 / -20.91       -0.059 / -0.118                 one nominal SPEF
+======================== ===================== =============================== ==============
+
+Detailed routing ended with no violations after 27 iterations (15 minutes)::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 119 net violations.
+
+Antenna diodes were left out, because ``repair_antennas`` rerouting through
+the congested channel mouths did not end within 20 minutes, so 119 nets break
+the antenna rule.
+
+The clock tree puts the mean register latency at 3.50 ns and clocks each
+macro 0.43 to 0.60 ns earlier, as the plan asks for hold at ``A_DIN`` and
+``A_BM``. The code table's gated registers reach 4.2 ns.
+
+The worst extracted path is the bin read across the die, from bank 3's
+``half_captured`` through the bank's output gate into ``bin_update``. That
+gate, a ``nor3_2``, drives 0.33 pF of wire with a 3.2 ns slew::
+
+  0.331  3.210  2.393  6.928 ^ g_bank[3].u_bin_bank/_124_/Y (sg13g2_nor3_2)
+                                -1.729   slack (VIOLATED)
+
+Repair on the routed net did not buffer it. The next run must buffer the
+seven bank outputs toward ``bin_update`` (a repeater chain along each channel
+mouth, or a stronger repair of slew and capacitance after global routing)
+before the remaining setup misses can be judged.
+
+Not run on this database: the full sign-off run, DRC and LVS on the GDS,
+power, IR drop and timing in the shift mode.
