@@ -155,7 +155,7 @@ Of the covering tests and runs, these have passed: the bench runs for R1, R3,
 R4, R13, R14, R15 and R16, the workload figure and the bench at three, four
 and five lanes for R6, the early sign-off run in both modes for R5 and R7, the
 first synthesis record for R12, and the floorplan check and placement record
-for R10 and R11. R2 is checked so far only by the flow's own supply checks
-(every supply pin reaches the grid). The sign-off grid and macro checks for
-R2, the hold at the macro pins after the clock tree for R8, and the netlist
-comparison for R9 have not been run.
+for R10 and R11. The sign-off grid and macro checks passed for R2 on the
+first trial route. The hold at the macro pins after the clock tree for R8 has
+been seen only in the flow's own report of that trial (hold met after the
+tree), and the netlist comparison for R9 has not been run.

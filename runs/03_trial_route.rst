@@ -40,5 +40,32 @@ seven bank outputs toward ``bin_update`` (a repeater chain along each channel
 mouth, or a stronger repair of slew and capacitance after global routing)
 before the remaining setup misses can be judged.
 
-Not run on this database: the full sign-off run, DRC and LVS on the GDS,
-power, IR drop and timing in the shift mode.
+A part of the sign-off run was then made on this database (``signoff run
+signoff/cleavers_cs.toml --only slack,clocks,electrical,placement,macros,grid,routing,antenna``)::
+
+  PASS  placement    3 of 3 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  macros       7 of 7 items passed
+  FAIL  antenna      0 of 1 items passed
+  FAIL  electrical   6 of 19 items passed
+  FAIL  slack        34 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -2.1192 ns (at least 0), g_bank[3].u_bin_bank/half_captured$_DFF_PN0_/Q
+             to u_bin_update/bin_value[21]$_DFFE_PN0P_/D; 47 of 13594 endpoints miss
+        fail hold/func/fast_1p32V_m40C: -0.084341 ns (at least 0); 16 of 13581 endpoints miss
+  FAIL  clocks       14 of 16 items passed
+        fail slew/func/typ_1p20V_25C: 376.68 ps (at most 150); 127 of 6257 pins over
+  FAIL  routing      5 of 9 items passed
+        fail rules/Min_Area/Metal2: 8811
+        note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+Grid and macros passing shows that every macro supply pin, ``VDDARRAY!``
+included, reaches the grid (finding R2). The setup miss is the bin read above.
+The clock slew miss is at the banks' capture registers in the channels, whose
+leaf buffers are too far away. The minimum-area markers come from the finish
+stage, which writes the database after ``extract_parasitics`` and so loses the
+router's patches; the database must be written first. Electrical misses are
+the same long nets (slew up to 5.3 ns on ``bin_update`` inputs, 1.3 ns on the
+far macros' ``A_DIN``).
+
+Not run on this database: the rest of the sign-off run (function, logic,
+power, IR drop, DRC and LVS), the kit's DRC deck and LVS on the GDS.

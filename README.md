@@ -78,18 +78,28 @@ inputs changes.
 - Sign-off: `signoff run signoff/cleavers_cs.toml` has not been run in
   full. Only lock, design, bench, coverage, mutants and the early checks
   (sdc, constrained, exceptions) have run, and they pass.
-- Clock tree, routing, GDS, DRC, LVS, power and IR drop: not run on a
-  committed flow. A trial of the clock tree stage gave setup WNS -0.002 ns
-  and hold +0.126 ns (slow) and +0.020 ns (fast), with the code table's
-  gated clocks up to 4.2 ns late against 1.4 ns at the macros, which the
-  tree must still balance.
+- Clock tree, routing and GDS: a first trial of the committed stage scripts
+  (`7482c96`) reached GDS. After the clock tree, setup WNS was -0.002 ns and
+  hold +0.126 ns (slow) and +0.020 ns (fast). The routed block is not
+  closed: sign-off's slack check reads setup -2.12 ns on 47 endpoints, all on
+  the bin read from the far banks into `bin_update`, and hold -0.084 ns at
+  the fast corner; 119 nets break the antenna rule and the finish stage loses
+  the router's patches (8,811 minimum-area markers). Grid, macros and
+  placement pass. See `runs/03_trial_route.rst`. DRC and LVS with the kit's
+  decks, power and IR drop have not been run.
+- Power grid: Metal1 rails, TopMetal1 straps (the supply pins) and Metal5
+  straps over each macro's full height. The specification's Metal5 straps
+  over the core rows are missing: with them pdngen stops (PDN-0179, unable to
+  repair channels), also with the straps set mid-row clear of the rails' via
+  stacks. The core rails rise straight to TopMetal1.
 - Mutants: two survivors have no test that reaches them: `confirm`'s
   `fetch_valid` stuck at 1 (the extra word strobes outside a read pass have
   shown no effect at the ports), and an early write of CARRIER_STEP one cycle
   before the command's execute state, which no command sequence can observe.
 - Unit placement follows the plan only loosely: the lanes sit in the centre
-  column and the code table in the upper arm, not in the elbow. The regions
-  are guides, and timing is met at placement.
+  column and the code table in the upper arm, not in the elbow. Any placement
+  region made the global placer diverge (GPL-0305), so only the macros, pins
+  and keep-outs guide placement. Timing is met at placement.
 - Size: the design has 39,337 cells at three lanes, about 19% above the
   planned 33,000 (the code table alone is 7,300 cells). The locked limits
   plan 66,000 cells, twice the specification's figure, so the size check
