@@ -1375,7 +1375,7 @@ module cleavers_cs_tb;
     replay_case(1, 1'b1, 1'b1);
   endtask
 
-  // Link run helpers
+  // Link run tasks
   task automatic framing_probe(string label);
     expect_reg(REG_ID, {24'h435301, 8'(lanes)}, label);
   endtask

@@ -1,4 +1,4 @@
-# Floorplan helpers
+# Floorplan procedures
 
 proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
