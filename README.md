@@ -53,7 +53,10 @@ Figures are from the runs named, on the commit given (see `runs/`).
 | `make model-test` | Reference model self-test |
 | `make cases` | Regenerate `tests/cases` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/cleavers_cs` |
+| `make cts`, `route`, `finish` | Clock tree, routing, and the final database, netlist, DEF, SPEF and GDS |
+| `make synth-sky130` | Reference synthesis with the sky130 leaves |
 | `make check-floorplan` | Floorplan and scan targets on the placed design |
+| `make picture` | The placed layout picture, `runs/layout_place.png` |
 
 The test command is `make ci`; `.ci/run` calls it, and took 10.5 minutes
 on a clean checkout of `9f7f005`. A stage is redone when the content of its
