@@ -5,6 +5,13 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 
+# Write the database, the netlist and the DEF
+# They are written ahead of extraction, because extract_parasitics drops the
+# router's patches from the database.
+save_stage 6_final
+write_verilog $flow(build)/6_final.v
+write_def $flow(build)/6_final.def
+
 # Time on extracted parasitics at each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -14,11 +21,6 @@ check_constraints
 check_macros
 check_supplies
 report_stage_timing 6_final
-
-# Write the database, the netlist and the DEF
-save_stage 6_final
-write_verilog $flow(build)/6_final.v
-write_def $flow(build)/6_final.def
 
 # Stream out with the cells' and the memory's own layouts
 # The DEF reader takes relative LEF paths from the DEF's folder, so every path is absolute.

@@ -27,9 +27,12 @@ global_route -congestion_report_file $flow(reports)/5_congestion.rpt -allow_cong
 # Repair timing on the global routes, then legalize and reroute only what moved
 # Buffers are not removed here, as remove_buffers crashes the global router
 # (GlobalRouter::removeNet) once routes exist.
+# Buffer the long nets first: the bank outputs toward bin_update and the bus
+# to the far macros broke slew and capacitance on the first trial route.
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
