@@ -69,3 +69,40 @@ far macros' ``A_DIN``).
 
 Not run on this database: the rest of the sign-off run (function, logic,
 power, IR drop, DRC and LVS), the kit's DRC deck and LVS on the GDS.
+
+Second trial
+------------
+
+Three changes followed from these misses, committed in ``ec154bf``: the route
+stage repairs slew and capacitance (``repair_design``) before timing repair,
+hold is repaired with a margin of 0.1 ns, and the finish stage writes the
+database before extraction. The same sign-off subset then gave::
+
+  PASS  placement    3 of 3 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  macros       7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  FAIL  antenna      0 of 1 items passed (114 nets)
+  FAIL  electrical   8 of 19 items passed
+        fail port_buffers: 24 ports meet logic with no buffer or pad between
+  FAIL  slack        34 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -1.1316 ns (at least 0), g_bank[3].u_bin_bank/half_captured$_DFF_PN0_/Q
+             to u_bin_update/bin_value[21]$_DFFE_PN0P_/D; 49 of 13594 endpoints miss
+        fail hold/func/fast_1p32V_m40C: -0.089667 ns (at least 0); 3 of 13581 endpoints miss
+  FAIL  clocks       14 of 16 items passed (typical clock slew 381 ps, 120 pins)
+
+=================== ============= =============
+Sign-off figure     First trial   Second trial
+=================== ============= =============
+Setup slack (ns)    -2.119        -1.132
+Hold slack (ns)     -0.084        -0.090
+Routing markers     9,811         0
+Antenna nets        119           114
+=================== ============= =============
+
+The bin read across the die still misses by 1.1 ns after buffering. The
+remaining logic after the seven-bank OR (leak shift, subtract, add and the
+code rule) does not fit beside 1 mm of wire in one cycle. Doing the modify in
+each bank's channel, next to its macro, with ``bin_update`` sending only the
+chip's metric and code ahead of the read, would take the long wire out of the
+read-modify-write altogether; that change of the plan needs its review first.

@@ -6,18 +6,22 @@ setup figures at the slow corner (slow_1p08V_125C) with derates and
 uncertainty; hold is at the slow and fast corners. Placement figures are with
 ideal clocks and placement parasitics, so hold there is not a result.
 
-============================ ========== ======== ======== =============== ======== ========== ============== ==================
-Run                          Stage      WNS (ns) TNS (ns) Hold (ns)       Overflow DRC        Area           Record
-============================ ========== ======== ======== =============== ======== ========== ============== ==================
-First synthesis, ``b063fd0`` synthesis                                                        39,337 cells   first synthesis
-Four lanes, before b063fd0   placement  -0.496   -2.28                                                       first placement
-Three lanes, ``4b4935d``     placement  -0.792   -27.27                                                      first placement
-Three lanes, ``df5765c``     placement  -0.078   -0.08                                                       first placement
-Three lanes, ``ee0b752``     placement  0.000    0.00     not repaired                        54.0% of the L first placement
-CI, ``9f7f005``              placement  0.000    0.00     not repaired                        54.0% of the L this table
-Trial, ``7482c96`` scripts   clock tree -0.002   -0.00    +0.126 / +0.020                                    first trial to GDS
-Trial, ``7482c96`` scripts   route      -1.729   -20.91   -0.059 / -0.118          0 (router)                first trial to GDS
-============================ ========== ======== ======== =============== ======== ========== ============== ==================
+============================ ========== ======== ======== =============== ======== ========== ================= ==================
+Run                          Stage      WNS (ns) TNS (ns) Hold (ns)       Overflow DRC        Area              Record
+============================ ========== ======== ======== =============== ======== ========== ================= ==================
+First synthesis, ``b063fd0`` synthesis                                                        39,337 cells      first synthesis
+Four lanes, before b063fd0   placement  -0.496   -2.28                                                          first placement
+Three lanes, ``4b4935d``     placement  -0.792   -27.27                                                         first placement
+Three lanes, ``df5765c``     placement  -0.078   -0.08                                                          first placement
+Three lanes, ``ee0b752``     placement  0.000    0.00     not repaired                        54.0% of the L    first placement
+CI, ``9f7f005``              placement  0.000    0.00     not repaired                        54.0% of the L    this table
+Trial, ``7482c96`` scripts   clock tree -0.002   -0.00    +0.126 / +0.020                                       first trial to GDS
+Trial, ``7482c96`` scripts   route      -1.729   -20.91   -0.059 / -0.118          0 (router)                   first trial to GDS
+Same, sign-off subset        route      -2.119            -0.084 (fast)            9,811                        first trial to GDS
+Trial, ``ec154bf`` scripts   route      -0.953   -6.59    +0.038 / -0.124          0 (router)                   first trial to GDS
+Same, sign-off subset        route      -1.132            -0.090 (fast)            0          810,630 um2 cells first trial to GDS
+============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
-The routed trial's DRC column is the router's own count; the kit's DRC deck,
-LVS and the full sign-off run have not been run.
+The DRC column is the router's own count, or sign-off's routing markers on
+the sign-off rows. The kit's DRC deck, LVS and the full sign-off run have not
+been run.

@@ -13,8 +13,9 @@ reference.
 ![Placed layout](runs/layout_place.png)
 
 The design is **not signed off**. It is placed on its floorplan with scan
-chains stitched, and meets setup at placement. Clock tree, routing, GDS and
-the full sign-off run are the next work.
+chains stitched, and meets setup at placement. A trial through clock tree,
+routing and GDS does not close yet (setup -1.13 ns at sign-off on the bin read
+across the die), and the full sign-off run has not been made.
 
 ## Targets and results
 
@@ -31,8 +32,8 @@ Figures are from the runs named, on the commit given (see `runs/`).
 | Bench | self-checking, 12 runs under 40 s | 12 of 12 pass, about 19 s of simulation | bench in `.ci/run`, `9f7f005` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass, with 2 survivors listed below | coverage and mutants in `.ci/run`, `9f7f005` |
 | Static IR drop | 3% per rail | not run yet | |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as built; no TopMetal2 | floorplan check |
-| Sign-off | SIGNOFF PASS | not run yet | |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; Metal5 grid only over the macros (open); no TopMetal2 | floorplan check, `9f7f005` |
+| Sign-off | SIGNOFF PASS | not run in full; on the second routed trial placement, grid, macros and routing pass, slack (-1.13 ns setup, -0.090 ns hold), clocks, electrical and antenna fail | `signoff --only` subset, `ec154bf` scripts, RTL `ee0b752` |
 
 ## Required tools
 
@@ -81,15 +82,18 @@ inputs changes.
 - Sign-off: `signoff run signoff/cleavers_cs.toml` has not been run in
   full. Only lock, design, bench, coverage, mutants and the early checks
   (sdc, constrained, exceptions) have run, and they pass.
-- Clock tree, routing and GDS: a first trial of the committed stage scripts
-  (`7482c96`) reached GDS. After the clock tree, setup WNS was -0.002 ns and
-  hold +0.126 ns (slow) and +0.020 ns (fast). The routed block is not
-  closed: sign-off's slack check reads setup -2.12 ns on 47 endpoints, all on
-  the bin read from the far banks into `bin_update`, and hold -0.084 ns at
-  the fast corner; 119 nets break the antenna rule and the finish stage loses
-  the router's patches (8,811 minimum-area markers). Grid, macros and
-  placement pass. See `runs/03_trial_route.rst`. DRC and LVS with the kit's
-  decks, power and IR drop have not been run.
+- Clock tree, routing and GDS: two trials of the stage scripts reached GDS
+  (`runs/03_trial_route.rst`). After the clock tree, setup WNS was -0.002 ns
+  and hold +0.126 ns (slow) and +0.020 ns (fast). On the second routed trial
+  (`ec154bf` scripts) sign-off's slack check reads setup -1.13 ns on 49
+  endpoints, all on the bin read from the far banks into `bin_update`, and
+  hold -0.090 ns at the fast corner on a scan path between banks; 114 nets
+  break the antenna rule (no diodes yet), 24 ports have no buffer, and the
+  clock slew at the bank registers reaches 381 ps at the typical corner.
+  Placement, grid, macros and routing pass. The proposed fix of the bin read
+  is to do the modify in each bank's channel, which changes the plan and
+  needs its review first. DRC and LVS with the kit's decks, power and IR drop
+  have not been run.
 - Power grid: Metal1 rails, TopMetal1 straps (the supply pins) and Metal5
   straps over each macro's full height. The specification's Metal5 straps
   over the core rows are missing: with them pdngen stops (PDN-0179, unable to
