@@ -6,7 +6,7 @@ through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R13 to R16 come from a
-second reading of the plan.
+second reading of the plan, and R17 from the routed trials.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +150,16 @@ second reading of the plan.
      - The window is taken at the chip's second half-sample, and confirmation
        correlates both phases and keeps the one with more energy.
      - Bench run ``alignment``.
+   * - R17
+     - high
+     - On the second routed trial, the bin read from the far banks, through the OR,
+       the leak, the subtract, the add and the code rule, missed setup by
+       1.13 ns at sign-off, with 1.2 mm of wire and a 24-bit carry chain in
+       one cycle.
+     - The OR of the banks is registered in ``bin_update`` before the leak
+       and add, so a read-modify-write takes five edges instead of four.
+     - Sign-off slack on the routed design, and every bench run that updates
+       bins.
 
 Of the covering tests and runs, these have passed: the bench runs for R1, R3,
 R4, R13, R14, R15 and R16, the workload figure and the bench at three, four

@@ -212,16 +212,22 @@ Eight ``sram_512x64`` memories hold the bins (seven banks) and the candidate
 windows. Bins take 3,200 words, so each bank uses 458 of its 512 addresses.
 The candidate memory holds 8 candidates x 4 subframes x 16 words.
 
-A bin read-modify-write holds its bank for four edges:
+A bin read-modify-write holds its bank for five edges:
 
 ==== ==========================================================================
 Edge Action
 ==== ==========================================================================
 1    The macro samples the read (address and enables from ``bin_update`` registers)
 2    ``A_DOUT`` is captured by the register in the bank's channel
-3    ``bin_update`` registers the new bin (half select, leak, add, code rule)
-4    The macro samples the write of one half, masked by ``A_BM``
+3    ``bin_update`` registers the OR of the seven banks' selected halves
+4    ``bin_update`` registers the new bin (leak, add, code rule)
+5    The macro samples the write of one half, masked by ``A_BM``
 ==== ==========================================================================
+
+Edge 3 is a cycle of its own because the far banks' outputs cross up to
+1.2 mm of the die, which leaves no room for the 24-bit leak and add behind
+them. At one bin update a sample, five edges leave the bank bus idle most of
+the time.
 
 ``A_DOUT`` arrives 6.4 ns after ``A_CLK`` at the slow corner, so nothing may
 stand between the pin and its capture register. Read data of ``sram_512x64``
@@ -358,7 +364,8 @@ Path                                           Budget
 Segment multiplexer and first tree stage       One cycle
 Second tree stage and rounding                 One cycle
 Differential product and accumulation          One cycle, fixed by the architecture
-Bank bin to the ``bin_update`` register        One cycle, with up to 1.2 mm of wire
+Bank bin to the ``bin_update`` merge register  One cycle, with up to 1.2 mm of wire
+Merge register to the new bin (leak, add)      One cycle
 Macro ``A_DOUT`` to its capture register       About 1.3 ns after the macro's 6.4 ns
 Hold at macro ``A_DIN``, ``A_BM``, ``A_ADDR``  0.7 to 1.05 ns, met by the early macro clock
 ============================================== ===========================================

@@ -115,9 +115,10 @@ offer ``offer_valid``, ``offer_metric[23:0]``, ``offer_position[12:0]``,
 and the bank bus ``bank_ce[6:0]``, ``bank_we``, ``bank_addr[8:0]``,
 ``bank_wdata[63:0]``, ``bank_wmask[1:0]``, ``bank_half``, all from registers,
 and ``bank_bins[7][29]`` from the banks. The seven bins are merged with an OR,
-so no bank select has to reach across the die in the update cycle. A read-modify-write
-holds its bank for four edges: the read, the capture in ``bin_bank``, the new
-bin in a ``bin_update`` register, and the write of one half.
+so no bank select has to reach across the die, and the merge is registered
+before the leak and add. A read-modify-write holds its bank for five edges: the
+read, the capture in ``bin_bank``, the merge in ``bin_update``, the new bin in
+a ``bin_update`` register, and the write of one half.
 
 ``bin_bank``: ``ce``, ``we``, ``addr``, ``wdata``, ``wmask`` to its
 ``sram_512x64`` ``u_sram``, and ``half``. The read data is registered at the

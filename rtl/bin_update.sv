@@ -30,10 +30,11 @@ module bin_update (
   localparam logic [2:0] LAST_BANK = 3'd6;
   localparam logic [3:0] DIVIDE_STEPS = 4'd12;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ENGINE_IDLE,
     ENGINE_READ,
     ENGINE_CAPTURE,
+    ENGINE_MERGE,
     ENGINE_MODIFY
   } engine_state_t;
 
@@ -82,6 +83,7 @@ module bin_update (
   logic              engine_command;
   logic [2:0]        select_bank;
   logic              select_half;
+  logic [28:0]       merged_bin;
   logic [28:0]       stored_bin;
   logic [23:0]       stored_metric;
   logic [4:0]        stored_code;
@@ -214,11 +216,21 @@ module bin_update (
   end
 
   // Merge the bin read back from the banks
-  // Each bank selects its half and drives zeros unless it was read.
+  // Each bank selects its half and drives zeros unless it was read. The merge
+  // is registered before the modify, because the far banks' outputs cross up
+  // to 1.2 mm of the die and leave no room for the adder in the same cycle.
   always_comb begin
-    stored_bin = '0;
+    merged_bin = '0;
     for (int bank = 0; bank < 7; bank++) begin
-      stored_bin = stored_bin | bank_bins[bank];
+      merged_bin = merged_bin | bank_bins[bank];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_bin <= '0;
+    end else begin
+      stored_bin <= merged_bin;
     end
   end
 
@@ -233,8 +245,8 @@ module bin_update (
 
   // Run the bank bus
   // A chip of the first dwell subframe writes its bin at once. Any other chip
-  // holds its bank for four edges: the read, the capture in the bank, the new
-  // bin here and the write of one half.
+  // holds its bank for five edges: the read, the capture in the bank, the
+  // merge here, the new bin and the write of one half.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
@@ -281,6 +293,9 @@ module bin_update (
           engine_state <= ENGINE_CAPTURE;
         end
         ENGINE_CAPTURE: begin
+          engine_state <= ENGINE_MERGE;
+        end
+        ENGINE_MERGE: begin
           engine_state <= ENGINE_MODIFY;
         end
         default: begin
