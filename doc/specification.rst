@@ -340,6 +340,18 @@ Metal4 supply pins over its whole height, because ``VDD!`` lies within 38.8 um
 of the pin edge and ``VDDARRAY!`` only from 45.5 um to the far edge. The
 static drop limit is 3% per rail.
 
+Integration notes
+~~~~~~~~~~~~~~~~~
+
+The chip feeds the block from its own TopMetal2 straps, which must run
+horizontally over the block, at least 10 um wide, with VDD and VSS
+alternating and each net at a pitch of 150 um or less, VDD straps 37.5 um and
+VSS straps 112.5 um above the block's bottom edge (modulo the pitch). Each
+crossing of such a strap with a TopMetal1 strap of the same net needs a via
+array. The static drop is judged with a feed point at every such crossing
+(``signoff/cleavers_cs.power.toml``, written by ``scripts/power_sources.tcl``
+from the final database), so a coarser chip grid must be judged again.
+
 Clock tree
 ----------
 
@@ -393,10 +405,13 @@ Run               Case         Checks
 ``search``        normal       A normal search and every bin of its window
 ``search``        random_1, 2  Random configurations; random_2 starts before slot 127 fills
 ``reset_core``    normal       Core reset alone, mid-traffic, at each offset of a transfer
-``reset_sample``  normal       Sample reset alone, the same way, and during a search
+``reset_sample``  normal       Sample reset alone, the same way, and during a search;
+                               sample bursts that overflow the FIFO when idle, in the
+                               dwell and in confirmation (SEARCH_END status 3)
 ``reset_both``    random_1     Both resets from random states and offsets
 ``link``                       Malformed and unknown commands, back-pressure, busy
-                               refusals, a core reset after each word of a packet
+                               refusals, refused CARRIER_STEP writes right after an
+                               accepted command, a core reset after each word of a packet
 ``binread``       normal       Bin reads that meet read-modify-writes
 ``search``        r1_decay     Finding R1
 ``search``        quadruple    Findings R4 and R13, every shift of S1 and S2
@@ -404,7 +419,25 @@ Run               Case         Checks
 ================= ============ =============================================================
 
 ``tests/run_lanes.sh`` runs the bench at three, four and five lanes (finding
-R6). Still to be written: the scan shift simulation through every chain, the
-four-state run in which no control output is unknown after reset, the
-report-stream comparison of the sky130 and IHP netlists (finding R9), and the
-remap table with its check.
+R6).
+
+``make signoff`` runs the project's own checks after the sign-off command:
+
+======================= =====================================================================
+Check                   What it shows
+======================= =====================================================================
+``scan-shift``          A pattern shifted into every chain of the final netlist leaves it
+                        unchanged after exactly the chain's length
+``four-state``          No control output of the final netlist is X or Z after reset, in a
+                        four-state run
+``check-layout``        Outline, utilization over the L, macro order and orientation, and
+                        pin edges of the final database
+``check-topmetal2``     No TopMetal2 shape in the GDS
+``port-compare``        Bit-identical report streams of the sky130 synthesized netlist and
+                        the routed IHP netlist over a 128-chip window (finding R9)
+``remap-check``         Every sky130 memory and clock-gate instance has exactly its listed
+                        IHP replacement
+======================= =====================================================================
+
+Each has a ``-bad`` target that plants a fault and passes only if the check
+fails on it.

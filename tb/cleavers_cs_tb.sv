@@ -38,6 +38,10 @@ module cleavers_cs_tb;
   localparam int MAX_SEARCHES = 16;
   localparam int BIN_SLACK = 3;
 
+  // Cycles from the rank 0 header to an ABORT in the first read pass of rank 1, which runs from about
+  // cycle 14 to cycle 80 while no sample arrives
+  localparam int READ_PASS_DELAY = 40;
+
   // Ports
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b1;
@@ -113,6 +117,8 @@ module cleavers_cs_tb;
   longint      last_take_edge = 0;
   int          cadence = 0;
   realtime     valid_edge_time = 0.0;
+  int          burst_left = 0;
+  int          overflow_total = 0;
 
   // Command side
   logic [31:0] cmd_queue[$];
@@ -365,9 +371,13 @@ module cleavers_cs_tb;
         samples_dropped++;
     end
 
-    // Drive one sample in eight cycles
+    // Drive one sample in eight cycles, or one in every cycle of a burst
     cadence = (cadence + 1) % 8;
-    if (cadence == 0 && sample_enable) begin
+    if (burst_left > 0) begin
+      burst_left--;
+      smp_valid <= 1'b1;
+      {smp_i, smp_q} <= sample_value(samples_taken);
+    end else if (cadence == 0 && sample_enable) begin
       smp_valid <= 1'b1;
       {smp_i, smp_q} <= sample_value(samples_taken);
       valid_edge_time = $realtime + SAMPLE_PERIOD;
@@ -650,6 +660,7 @@ module cleavers_cs_tb;
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
     core_reset_count++;
+    overflow_total = 0;
     traffic_on = 1'b0;
     cmd_gap_percent = 0;
     flush_core_side();
@@ -969,8 +980,8 @@ module cleavers_cs_tb;
     first = longint'(header_samples) - longint'(start_t[s]) - BIN_SLACK;
     last = longint'(samples_taken) - longint'(start_t[s]);
     phase = int'(status[2:1]);
-    check(status[31:16] == 16'd0 && status[7:3] == 5'd0 && status[15:8] == 8'd0, "status.bits",
-          $sformatf("STATUS %08h", status));
+    check(status[31:16] == 16'd0 && status[7:3] == 5'd0 && status[15:8] == 8'(overflow_total), "status.bits",
+          $sformatf("STATUS %08h, overflow count %0d expected", status, overflow_total));
     if (search_finished)
       return;
     if (status[0] == 1'b0) begin
@@ -1079,8 +1090,8 @@ module cleavers_cs_tb;
     logic [31:0] status = 32'd0;
     logic [31:0] count = 32'd0;
     read_status(status, cycles, count, label);
-    check(status[0] == 1'b0 && status[15:8] == 8'd0 && status[31:16] == 16'd0 && status[7:3] == 5'd0, label,
-          $sformatf("STATUS %08h after the search", status));
+    check(status[0] == 1'b0 && status[15:8] == 8'(overflow_total) && status[31:16] == 16'd0 && status[7:3] == 5'd0,
+          label, $sformatf("STATUS %08h after the search, overflow count %0d expected", status, overflow_total));
     check(cycles == 32'(expected_sample_cycles()), label,
           $sformatf("SAMPLE_CYCLES %0d, expected %0d", cycles, expected_sample_cycles()));
   endtask
@@ -1225,6 +1236,172 @@ module cleavers_cs_tb;
     replay_case(1, 1'b1, 1'b1);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Sample FIFO overflow
+
+  // Send a sample on every sample_clk edge, eight times the DFE's rate, and leave the regular stream paused
+  task automatic send_burst(int length);
+    sample_enable = 1'b0;
+    @(posedge sample_clk);
+    burst_left = length;
+    wait (burst_left == 0);
+    @(posedge sample_clk);
+  endtask
+
+  // Judge a burst once the FIFO has drained. Every sample sent since taken_before is either in SAMPLE_COUNT
+  // or counted as an overflow, and the bench count follows SAMPLE_COUNT from here on.
+  task automatic check_burst(int unsigned taken_before, string label);
+    logic [31:0] status = 32'd0;
+    logic [31:0] cycles = 32'd0;
+    logic [31:0] count = 32'd0;
+    int sent = 0;
+    int accepted = 0;
+    int dropped = 0;
+    real ideal = 0.0;
+    core_cycles(12 * expected_sample_cycles());
+    read_status(status, cycles, count, label);
+    sent = int'(samples_taken - taken_before);
+    accepted = int'(count - taken_before);
+    dropped = int'(status[15:8]) - overflow_total;
+    ideal = 8.0 + real'(sent) * SAMPLE_PERIOD / (real'(expected_sample_cycles()) * period_ns);
+    note($sformatf("%s: %0d samples sent, %0d taken into the window (%0.1f by an ideal FIFO), overflow count %0d to %0d",
+                   label, sent, accepted, ideal, overflow_total, status[15:8]));
+    check(status[0] == 1'b0 && status[2:1] == 2'd0, label, $sformatf("STATUS %08h after the overflow", status));
+    check(dropped >= 1 || overflow_total == 255, label,
+          $sformatf("overflow count %0d after a burst of %0d samples", status[15:8], sent));
+
+    // The read pointer reaches the write side through two sample_clk flops, so a freed entry is seen
+    // up to three samples late and a burst may lose that many more than an ideal FIFO.
+    check(real'(accepted) >= ideal - 4.0 && real'(accepted) <= ideal + 1.0, label,
+          $sformatf("%0d of %0d burst samples taken, an eight-entry FIFO takes about %0.1f", accepted, sent, ideal));
+    if (status[15:8] != 8'd255)
+      check(dropped == sent - accepted, label,
+            $sformatf("%0d samples lost but the overflow count rose by %0d", sent - accepted, dropped));
+    else
+      check(overflow_total + sent - accepted >= 255, label,
+            $sformatf("overflow count held at 255 after only %0d overflows", overflow_total + sent - accepted));
+    samples_taken = count;
+    overflow_total = int'(status[15:8]);
+  endtask
+
+  task automatic expect_overflow_count(string label);
+    logic [31:0] status = 32'd0;
+    logic [31:0] cycles = 32'd0;
+    logic [31:0] count = 32'd0;
+    read_status(status, cycles, count, label);
+    check(status[15:8] == 8'(overflow_total), label,
+          $sformatf("overflow count %0d, expected %0d", status[15:8], overflow_total));
+  endtask
+
+  task automatic restart_samples();
+    realtime t = next_valid_edge($realtime + 4.0 * SAMPLE_PERIOD) - 2.5 * SAMPLE_PERIOD - RESET_LENGTH;
+    sample_enable = 1'b1;
+    sample_reset_at(t);
+  endtask
+
+  task automatic run_overflow_checks();
+    int status = 0;
+    int candidates = 0;
+    int unsigned taken_before = 0;
+    longint confirm_sample = 0;
+
+    // Overflow the FIFO with no search running
+    stage = "overflow while idle";
+    check_sample_count("overflow.idle");
+    taken_before = samples_taken;
+    send_burst(40);
+    check_burst(taken_before, "overflow.idle");
+    check(search_words.size() == 0, "overflow.idle", "search report from an overflow with no search running");
+
+    // Abort a search in the dwell by an overflow
+    stage = "overflow in the dwell";
+    sample_from_case = 1'b1;
+    restart_samples();
+    expect_overflow_count("overflow.sample_reset");
+    search_finished = 1'b0;
+    start_search(0);
+    wait_samples(start_t[0] + $urandom_range(search_dwell(0) * search_subframe_samples(0) - 1, 1));
+    taken_before = samples_taken;
+    fork
+      finish_search(0, 3, 1'b1, status, candidates);
+      send_burst(24);
+    join
+    check(candidates == 0, "overflow.dwell", $sformatf("%0d candidates from a search aborted in the dwell", candidates));
+    check_burst(taken_before, "overflow.dwell");
+
+    // Abort a search in confirmation by an overflow, with its reports held on the link
+    stage = "overflow in the report";
+    restart_samples();
+    search_finished = 1'b0;
+    start_search(0);
+    confirm_sample = longint'(start_t[0]) + longint'(search_dwell(0) + 4) * search_subframe_samples(0) + 1;
+    fork
+      finish_search(0, 3, 1'b1, status, candidates);
+      begin
+        wait_samples(int'(confirm_sample));
+        rpt_block = 1'b1;
+        while (!(rpt_valid && rpt_data[31:24] == RPT_CANDIDATE))
+          @(posedge core_clk);
+        core_cycles($urandom_range(3000));
+        taken_before = samples_taken;
+        send_burst(24);
+        core_cycles(20);
+        rpt_block = 1'b0;
+      end
+    join
+    note($sformatf("search aborted by an overflow in the report after %0d candidates", candidates));
+    check(candidates >= 1 && candidates < 8, "overflow.report",
+          $sformatf("%0d candidates from a search aborted in the report", candidates));
+    check_burst(taken_before, "overflow.report");
+
+    // Hold the count at 255
+    stage = "overflow count limit";
+    taken_before = samples_taken;
+    send_burst(320);
+    check_burst(taken_before, "overflow.limit");
+    check(overflow_total == 255, "overflow.limit", $sformatf("overflow count %0d after a long burst", overflow_total));
+    taken_before = samples_taken;
+    send_burst(20);
+    check_burst(taken_before, "overflow.limit");
+    sample_enable = 1'b1;
+  endtask
+
+  // Send ABORT while confirmation reads the candidate memory for rank 1, one cycle later in each of four searches.
+  // With the sample stream paused the confirmation timeline is fixed by the rank 0 report, so the four
+  // aborts stop the memory read counter at four consecutive words. The rank 0 report of the following
+  // search is compared with the case, which shows any read strobe issued outside a read pass.
+  task automatic run_read_pass_aborts();
+    int status = 0;
+    int candidates = 0;
+    int saved_mode = rpt_mode;
+    longint confirm_sample = 0;
+    rpt_mode = 0;
+    sample_from_case = 1'b1;
+    for (int offset = 0; offset < 4; offset++) begin
+      stage = $sformatf("abort in a read pass, offset %0d", offset);
+      restart_samples();
+      search_finished = 1'b0;
+      start_search(0);
+      confirm_sample = longint'(start_t[0]) + longint'(search_dwell(0) + 4) * search_subframe_samples(0) + 1;
+      fork
+        finish_search(0, 1, 1'b1, status, candidates);
+        begin
+          wait_samples(int'(confirm_sample));
+          sample_enable = 1'b0;
+          while (!(rpt_valid && rpt_ready && rpt_data == {RPT_CANDIDATE, 8'd8, 16'd0}))
+            @(posedge core_clk);
+          core_cycles(READ_PASS_DELAY + offset);
+          push_word({OP_ABORT, 24'd0});
+        end
+      join
+      sample_enable = 1'b1;
+      check(status == 1 && candidates == 1, "reset_sample.read_pass_abort",
+            $sformatf("ABORT in the confirmation of rank 1 ended with status %0d after %0d candidates", status,
+                      candidates));
+    end
+    rpt_mode = saved_mode;
+  endtask
+
   task automatic run_reset_sample_test();
     realtime t = 0.0;
     int status = 0;
@@ -1292,12 +1469,21 @@ module cleavers_cs_tb;
     check(candidates >= 1, "reset_sample.report_abort", "CANDIDATE report waiting on the link was not completed");
     check_case_registers(0, "reset_sample.registers");
 
+    run_read_pass_aborts();
+    run_overflow_checks();
+
     // Replay from a sample reset whose first sample lands on the first edge after release
     stage = "sample reset replay";
     t = next_valid_edge($realtime + 4.0 * SAMPLE_PERIOD) - 2.5 * SAMPLE_PERIOD - RESET_LENGTH;
     sample_reset_at(t);
     note("sample reset replay of the case");
     replay_case(1, 1'b1, 1'b0);
+
+    // Clear the overflow count by a core reset
+    stage = "core reset after overflows";
+    core_reset_at($realtime + 1.0, 1'b1);
+    check_first_header("overflow.core_reset");
+    expect_reg(REG_STATUS, 32'd0, "overflow.core_reset");
   endtask
 
   task automatic run_reset_both_test();
@@ -1479,6 +1665,13 @@ module cleavers_cs_tb;
     malformed({OP_START, 8'd2, 16'd0}, 2, 8'd2, "link.length");
     malformed({OP_ABORT, 8'd1, 16'd0}, 1, 8'd2, "link.length");
     malformed({OP_READ_STATUS, 8'd3, 16'd0}, 3, 8'd2, "link.length");
+
+    // Refuse writes to CARRIER_STEP right after an accepted write, whose value is still in the payload register
+    write_reg(REG_MARGIN, 32'h0000_002A);
+    malformed({OP_WRITE_REG, 8'd0, REG_CARRIER_STEP}, 0, 8'd2, "link.length");
+    malformed({OP_WRITE_REG, 8'd1, 16'h000E}, 1, 8'd3, "link.range");
+    expect_reg(REG_CARRIER_STEP, reg_reset[6], "link.refused_write");
+    write_reg(REG_MARGIN, reg_reset[7]);
     read_status(status, cycles, count, "link.length");
     check(status == 32'd0, "link.length", $sformatf("STATUS %08h after refused commands", status));
 
@@ -1526,9 +1719,12 @@ module cleavers_cs_tb;
     start_link_search(0, 30);
     read_status(status, cycles, count, "link.busy");
     check(status[0] == 1'b1, "link.busy", $sformatf("STATUS %08h after START", status));
+
+    // Put an accepted command before each refused write, so that no refusal rests on the previous one
     for (int a = 1; a <= 7; a++) begin
+      framing_probe("link.busy");
       push_word({OP_WRITE_REG, 8'd1, 16'(a)});
-      push_word(32'd300);
+      push_word(32'd300 + 32'(a));
       expect_error(8'd4, {OP_WRITE_REG, 8'd1, 16'(a)}, "link.busy");
     end
     expect_reg(REG_SUBFRAME_CHIPS, 32'd256, "link.busy");
@@ -1715,7 +1911,7 @@ module cleavers_cs_tb;
       for (int s = 0; s < search_count; s++)
         last = longint'(start_t[s]) + longint'(search_dwell(s) + 4) * search_subframe_samples(s);
       watchdog_ns = 4.0e6 + real'(last) * 8.0 * SAMPLE_PERIOD *
-                    ((test_name == "reset_sample" || test_name == "reset_both") ? 5.0 : 2.0);
+                    ((test_name == "reset_sample") ? 12.0 : (test_name == "reset_both") ? 5.0 : 2.0);
     end
     fork
       begin
