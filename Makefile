@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all help model-test model-test-bad cases bench lanes signoff picture
+.PHONY: all help model-test model-test-bad cases bench lanes signoff picture picture-final \
+        power-sources power-sources-check
 
 all: help
 
@@ -17,6 +18,8 @@ help:
 	@echo "make signoff      every stage to GDS, then the sign-off run"
 
 include flow/flow.mk
+include scripts/checks.mk
+include scripts/port.mk
 
 # Reference model
 model-test:
@@ -39,3 +42,28 @@ lanes:
 picture: $(FLOW_BUILD)/3_place.odb
 	PICTURE_DB=$(FLOW_BUILD)/3_place.odb PICTURE_DUMP=$(FLOW_BUILD)/picture.txt $(OPENROAD) -no_init -exit scripts/layout_dump.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/picture.txt runs/layout_place.png
+
+# Layout picture of the final design
+picture-final: $(FLOW_BUILD)/6_final.odb
+	PICTURE_DB=$(FLOW_BUILD)/6_final.odb PICTURE_DUMP=$(FLOW_BUILD)/picture_final.txt $(OPENROAD) -no_init -exit scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/picture_final.txt runs/layout_final.png
+
+# Feed points for the static drop, from the final database
+power-sources: $(FLOW_BUILD)/6_final.odb
+	POWER_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) -no_init -exit scripts/power_sources.tcl
+
+# The committed feed points must be those of the final database
+power-sources-check: $(FLOW_BUILD)/6_final.odb
+	@POWER_DB=$(FLOW_BUILD)/6_final.odb POWER_TOML=$(FLOW_BUILD)/power_sources.toml \
+	  $(OPENROAD) -no_init -exit scripts/power_sources.tcl | grep "^power_sources"
+	@diff -q $(FLOW_BUILD)/power_sources.toml signoff/cleavers_cs.power.toml && \
+	  echo "power-sources-check: the committed feed points match the final database"
+
+# Every stage to GDS, the sign-off run, then the project's own checks
+# The own checks run whatever the verdict, and make fails if either does.
+signoff: finish synth-sky130
+	@status=0; \
+	$(SIGNOFF) run signoff/cleavers_cs.toml -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) -k power-sources-check own-checks own-checks-bad \
+	  port-compare port-compare-bad remap-check remap-check-bad || status=1; \
+	exit $$status

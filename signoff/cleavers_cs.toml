@@ -1,4 +1,4 @@
-include = "signoff/cleavers_cs.limits.toml"
+include = ["signoff/cleavers_cs.limits.toml", "signoff/cleavers_cs.power.toml"]
 design = "design.json"
 
 [files]
@@ -53,3 +53,36 @@ output_ns = [0.0, 4.3]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Scan, stitched at placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops and stitches eight chains by location after synthesis"
+
+# Clock-domain crossings, all in the sample FIFO and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_fifo.overflow_toggle", "u_smp_fifo.read_gray", "u_smp_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers and the overflow toggle, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_fifo.entries"]
+to = ["u_smp_window.slots"]
+reason = "FIFO words are read only at entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_sample_reset_sync.stage1", "u_sample_reset_sync.stage2"]
+reason = "the core reset is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n"]
+modes = ["func"]
+to = ["u_sample_reset_sync.stage1", "u_sample_reset_sync.stage2", "u_sample_reset_request_sync.stage1"]
+reason = "the sample reset is released through a sample_clk synchronizer and reaches the core only as a synchronized request"

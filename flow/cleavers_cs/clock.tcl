@@ -14,6 +14,47 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 repair_clock_nets
 global_connect
 
+# Pull each leaf buffer back to its registers
+# Sinks in the bank channels got leaf buffers above the macros, 200 um away,
+# which broke the clock slew limit there. The buffer and the tree's dummy
+# loads on its net move to the centroid of the registers; legalization then
+# finds room in the channel.
+set pulled 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set sinks {}
+  set dummies {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {![llength $sinks]} continue
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  lassign [$inst getLocation] buffer_x buffer_y
+  if {hypot($x - $buffer_x, $y - $buffer_y) < 40000} continue
+  foreach cell [concat [list $inst] $dummies] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  incr pulled
+}
+puts "clock: pulled $pulled leaf buffers back to their registers"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
 # Time against the built tree, with port budgets from the mean register arrival
 set ::clock_tree_built 1
 read_flow_sdc
@@ -24,10 +65,14 @@ estimate_parasitics -placement
 # The read data needs the time after the macro's 6.4 ns access, and A_DIN and
 # A_BM need up to 1.05 ns of hold, which an early clock gives without delay
 # cells. Each A_CLK moves up its branch of the tree to the first buffer that
-# switches early enough. The buffers that repair then puts on the longer net
-# take back about 0.15 ns, hence the larger lead asked for.
+# switches early enough, and gets a buffer of its own beside the pin, since the
+# long wire from that branch gave A_CLK a slew of 0.6 ns. The buffers that
+# repair then puts on the longer net take back about 0.15 ns, hence the larger
+# lead asked for.
 set lead 0.65
-set target [expr {[mean_clock_arrival core_clk $flow(report_corner)] - $lead}]
+set buffer_delay 0.1
+set target [expr {[mean_clock_arrival core_clk $flow(report_corner)] - $lead - $buffer_delay}]
+set index 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pin [$inst findITerm A_CLK]
@@ -40,11 +85,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     set input [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
     set net [$input getNet]
   }
-  if {$net ne [$clock_pin getNet]} {
-    $clock_pin disconnect
-    $clock_pin connect $net
-  }
-  puts "clock: [$inst getName] A_CLK on [$net getName]"
+  set box [$clock_pin getBBox]
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_macro_$index]
+  set buffered [odb::dbNet_create [ord::get_db_block] clknet_macro_$index]
+  $buffered setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "clock: [$inst getName] A_CLK on [$net getName] through clkbuf_macro_$index"
+  incr index
 }
 estimate_parasitics -placement
 repair_clock_nets
@@ -66,7 +118,7 @@ close $handle
 
 # Repair setup, then hold at both corners
 repair_setup 100
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 20
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 global_connect
@@ -74,6 +126,7 @@ check_placement -verbose
 
 # Check and report
 estimate_parasitics -placement
+report_clock_slew 4_cts
 check_constraints
 check_macros
 check_supplies

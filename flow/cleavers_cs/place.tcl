@@ -17,9 +17,12 @@ stitch_scan_chains 8 $flow(reports)/scan_chains.rpt
 save_stage 3_1_global_place
 check_constraints
 
+# Buffer every port, so that the chip's wiring meets a known cell
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
 # Buffer and size for slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -max_wire_length 600
 
 # Legalize, then repair setup and legalize again
 set_placement_padding -global -left 1 -right 1

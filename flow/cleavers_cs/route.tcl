@@ -30,12 +30,22 @@ global_route -congestion_report_file $flow(reports)/5_congestion.rpt -allow_cong
 # Buffer the long nets first: the bank outputs toward bin_update and the bus
 # to the far macros broke slew and capacitance on the first trial route.
 estimate_parasitics -global_routing
-repair_design
+repair_design -max_wire_length 600
 repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+repair_timing -hold -hold_margin 0.15 -allow_setup_violations
+
+# Repair slew and capacitance once more, since setup repair unbuffers
+repair_design -max_wire_length 600
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+global_connect
+
+# Put diodes on the nets that break the antenna rule on their global routes
+# Repair after detailed routing reroutes through the congested channel mouths
+# and took over 20 minutes, so it runs here on the guides.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
 global_connect
 
 # Fill the rows before detailed routing, which keeps the fill clean
@@ -54,5 +64,6 @@ check_antennas -report_file $flow(reports)/5_antennas.rpt
 # Check and report
 estimate_parasitics -global_routing
 check_supplies
+report_clock_slew 5_route
 report_stage_timing 5_route
 save_stage 5_route

@@ -52,3 +52,17 @@ proc report_stage_timing {name} {
     report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $file
   }
 }
+
+# Report the worst clock pin slews over the loaded corners
+proc report_clock_slew {name} {
+  global flow
+  set worst {}
+  foreach pin [all_registers -clock_pins] {
+    lappend worst [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+  set worst [lsort -real -decreasing -index 0 $worst]
+  set handle [open $flow(reports)/${name}_clock_slew.rpt w]
+  foreach entry [lrange $worst 0 49] { puts $handle [format "%.3f %s" {*}$entry] }
+  close $handle
+  puts [format "flow: %s worst clock pin slew %.3f ns on %s" $name {*}[lindex $worst 0]]
+}
