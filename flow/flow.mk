@@ -17,15 +17,18 @@ RTL_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 SKY130_FILES = $(subst rtl/ihp/,rtl/sky130/,$(RTL_FILES))
 RUN_OPENROAD = $(OPENROAD) -no_init -exit
 
-export FLOW_BUILD KIT FLOW_THREADS
+PDK_ROOT    ?= /opt/pdk
+FLOW_HOME   ?= /opt/orfs/flow
 
-.PHONY: FORCE kit synth synth-sky130 floorplan place cts route finish ci \
+export FLOW_BUILD KIT FLOW_THREADS PDK_ROOT FLOW_HOME
+
+.PHONY: FORCE kit synth synth-sky130 floorplan place cts route eco finish ci \
         check-floorplan check-floorplan-bad flow-clean
 FORCE:
 
 # Kit views
 $(STAMPS)/kit.sha: FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $(FLOW_DIR)/kit.sh PDK_ROOT=$(PDK_ROOT)
+	@$(FLOW_DIR)/stamp.sh $@ $(FLOW_DIR)/kit.sh PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 $(KIT)/manifest.txt: $(STAMPS)/kit.sha
 	$(FLOW_DIR)/kit.sh $(KIT)
 kit: $(KIT)/manifest.txt
@@ -69,12 +72,14 @@ $(eval $(call flow_stage,2_floorplan,2_1_floorplan.odb,pdn))
 $(eval $(call flow_stage,3_place,2_floorplan.odb,place))
 $(eval $(call flow_stage,4_cts,3_place.odb,clock))
 $(eval $(call flow_stage,5_route,4_cts.odb,route))
-$(eval $(call flow_stage,6_final,5_route.odb,finish))
+$(eval $(call flow_stage,5_1_eco,5_route.odb,eco))
+$(eval $(call flow_stage,6_final,5_1_eco.odb,finish))
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_1_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 
 # Floorplan and scan targets on the floorplan and the placed design

@@ -4,7 +4,9 @@ set -euo pipefail
 
 out=${1:?usage: kit.sh OUTPUT_FOLDER}
 : "${PDK_ROOT:?PDK_ROOT must point at the installed kits}"
+: "${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}"
 ihp=$PDK_ROOT/ihp-sg13g2/libs.ref
+platform=$FLOW_HOME/platforms/ihp-sg13g2
 sky=$PDK_ROOT/sky130A/libs.ref
 sram=RM_IHPSG13_1P_512x64_c2_bm_bist
 sky_sram=sky130_sram_2kbyte_1rw1r_32x512_8
@@ -20,11 +22,14 @@ copy() {
 }
 
 # IHP standard cells
+# Sign-off reads the flow platform's copy of the kit's cell views (LEF,
+# Liberty, GDS), an earlier revision than the kit's own, so the flow times
+# and routes with the same copy.
 echo "kit: IHP SG13G2 cells into $out/ihp"
-copy "$out/ihp" "$ihp/sg13g2_stdcell/lef/sg13g2_tech.lef" "$ihp/sg13g2_stdcell/lef/sg13g2_stdcell.lef" \
-  "$ihp/sg13g2_stdcell/gds/sg13g2_stdcell.gds" "$ihp/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+copy "$out/ihp" "$platform/lef/sg13g2_tech.lef" "$platform/lef/sg13g2_stdcell.lef" \
+  "$platform/gds/sg13g2_stdcell.gds" "$ihp/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 for corner in $corners; do
-  copy "$out/ihp" "$ihp/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib"
+  copy "$out/ihp" "$platform/lib/sg13g2_stdcell_$corner.lib"
 done
 
 # IHP SRAM, whose fast view is characterised at -55 C
@@ -43,6 +48,7 @@ copy "$out/sky130" "$sky/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib" 
 # Record the sources
 {
   echo "PDK_ROOT $PDK_ROOT"
+  echo "FLOW_HOME $FLOW_HOME"
   (cd "$out" && sha256sum ihp/* sky130/*)
 } > "$out/manifest.txt"
 echo "kit: done, $(ls "$out"/ihp "$out"/sky130 | grep -c '\.') files"

@@ -1,10 +1,14 @@
 include = ["signoff/cleavers_cs.limits.toml", "signoff/cleavers_cs.power.toml"]
 design = "design.json"
 
+# The flow's build folder, which -D build=FOLDER changes
+[vars]
+build = "build/cleavers_cs"
+
 [files]
-synth = "build/cleavers_cs/1_synth.v"
-odb = "build/cleavers_cs/6_final.odb"
-gds = "build/cleavers_cs/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

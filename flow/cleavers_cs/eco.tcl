@@ -1,8 +1,158 @@
-# Cleavers-CS ECO
+# Cleavers-CS ECO on the routed database
 source [file join [file dirname [info script]] setup.tcl]
+set eco_dir $flow(build)/eco
+set spef $eco_dir/5_route.spef
+set corners {
+  slow_1p08V_125C {slow_1p08V_125C slow_1p08V_125C}
+  typ_1p20V_25C {typ_1p20V_25C typ_1p20V_25C}
+  fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set modes {func constraints/cleavers_cs.sdc shift constraints/cleavers_cs_shift.sdc}
 
-# No change is open against the frozen design yet. An ECO will start from
-# 6_final.odb with sign-off's parasitics, make its edits, legalize only the
-# new and resized cells, reroute the nets it touched incrementally and write
-# 6_1_eco.odb, with its own sign-off configuration and the same limits.
-puts "eco: no change is open"
+# Extract as sign-off does, with the technology LEF's cut resistances
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $flow(build)/5_route.odb
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $spef
+  exit 0
+}
+
+# Time one mode at one corner, as sign-off does, and list the hold misses
+# Several corners in one session mix their clock latencies, so each pair has
+# a session of its own. Each line gives an endpoint, its hold miss and its
+# setup slack there.
+if {[info exists ::env(ECO_TIME)]} {
+  lassign $::env(ECO_TIME) mode corner
+  lassign [dict get $corners $corner] cell_corner macro_corner
+  read_lef $flow(kit)/sg13g2_tech.lef
+  read_lef $flow(kit)/sg13g2_stdcell.lef
+  read_lef $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  read_liberty $flow(kit)/sg13g2_stdcell_$cell_corner.lib
+  read_liberty $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist_$macro_corner.lib
+  read_db $flow(build)/5_route.odb
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc [dict get $modes $mode]
+  set handle [open $eco_dir/${mode}_$corner.txt w]
+  puts $handle [format "# %s %s setup %.4f hold %.4f" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+  report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format end \
+    > $eco_dir/${mode}_$corner.rpt
+  set report [open $eco_dir/${mode}_$corner.rpt]
+  while {[gets $report line] >= 0} {
+    if {[llength $line] < 4 || ![string is double -strict [lindex $line 3]]} continue
+    set name [lindex $line 0]
+    set slack [lindex $line 3]
+    if {$slack >= 0} continue
+    puts $handle [list $name [expr {-$slack}] [get_property [get_pins $name] slack_max]]
+  }
+  close $report
+  close $handle
+  exit 0
+}
+
+# Extract, then time every mode and corner in parallel
+file mkdir $eco_dir
+file delete {*}[glob -nocomplain $eco_dir/*.txt $eco_dir/*.spef]
+exec env ECO_EXTRACT=1 openroad -no_init -exit [info script] > $eco_dir/extract.log 2>@ stderr
+set jobs {}
+foreach mode [dict keys $modes] {
+  foreach corner [dict keys $corners] {
+    lappend jobs "env 'ECO_TIME=$mode $corner' openroad -no_init -exit [info script] > $eco_dir/${mode}_$corner.log 2>&1 &"
+  }
+}
+exec sh -c "[join $jobs \n]\nwait"
+
+# Keep each endpoint's worst hold miss and least setup slack
+set misses {}
+foreach mode [dict keys $modes] {
+  foreach corner [dict keys $corners] {
+    set file $eco_dir/${mode}_$corner.txt
+    if {![file exists $file]} { flow_fail "no timing from $mode at $corner, see $eco_dir/${mode}_$corner.log" }
+    set handle [open $file]
+    puts "eco: [gets $handle]"
+    while {[gets $handle line] >= 0} {
+      lassign $line name miss setup
+      if {[dict exists $misses $name]} {
+        lassign [dict get $misses $name] worst_miss least_setup
+        set miss [expr {max($miss, $worst_miss)}]
+        set setup [expr {min($setup, $least_setup)}]
+      }
+      dict set misses $name [list $miss $setup]
+    }
+    close $handle
+  }
+}
+
+# Put the smallest delay cell that covers each miss with 30 ps to spare
+# between the endpoint and its net, beside the endpoint. A miss stays if the
+# endpoint's setup slack cannot take four times that delay.
+load_stage $flow(build)/5_route.odb
+set block [ord::get_db_block]
+set delays {sg13g2_dlygate4sd1_1 0.12 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd3_1 0.3}
+set touched {}
+set index 0
+dict for {name entry} $misses {
+  lassign $entry miss setup
+  set cell ""
+  foreach {master delay} $delays {
+    if {$delay >= $miss + 0.03} {
+      set cell $master
+      break
+    }
+  }
+  if {$cell eq "" || $setup < 4 * $delay} {
+    puts "eco: leave $name, hold miss [format %.3f $miss] ns, setup slack [format %.3f $setup] ns"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_hold_$index]
+  set delayed [odb::dbNet_create $block eco_hold_net_$index]
+  $iterm disconnect
+  $iterm connect $delayed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $delayed
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend touched $net $delayed
+  puts "eco: $cell before $name, hold miss [format %.3f $miss] ns"
+  incr index
+}
+puts "eco: $index delay cells"
+
+if {$index > 0} {
+  # Legalize the new cells around the fixed rest
+  remove_fillers
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_hold_* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $fixed { $inst setPlacementStatus PLACED }
+
+  # Reroute the touched nets
+  set_routing_layers -signal $flow(route_bottom)-$flow(route_top) -clock $flow(clock_bottom)-$flow(route_top)
+  global_route -start_incremental
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $flow(reports)/5_1_eco_drc.rpt -verbose 1
+  check_antennas -report_file $flow(reports)/5_1_eco_antennas.rpt
+}
+
+check_supplies
+save_stage 5_1_eco

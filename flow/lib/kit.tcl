@@ -31,9 +31,14 @@ proc set_ihp_wire_rc {} {
   set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
   set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
   set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-  foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -via $via -resistance 2.0E-3 }
-  set_layer_rc -via TopVia1 -resistance 0.4E-3
-  set_layer_rc -via TopVia2 -resistance 0.22E-3
+  # Keep the technology LEF's cut resistances
+  # set_layer_rc writes a via's figure into the technology, which extraction
+  # and the saved database then use. The platform's 2 ohm, a tenth of the
+  # LEF's 20 ohm, made the flow read hold 0.65 ns worse at a memory than
+  # sign-off did.
+  foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -via $via -resistance 20.0E-3 }
+  set_layer_rc -via TopVia1 -resistance 4.0E-3
+  set_layer_rc -via TopVia2 -resistance 2.2E-3
   set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
   set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 }
