@@ -64,26 +64,30 @@ estimate_parasitics -placement
 # Clock the memories about 0.5 ns ahead of their registers
 # The read data needs the time after the macro's 6.4 ns access, and A_DIN and
 # A_BM need up to 1.05 ns of hold, which an early clock gives without delay
-# cells. Each A_CLK moves up its branch of the tree to the first buffer that
-# switches early enough, and gets a buffer of its own beside the pin, since the
-# long wire from that branch gave A_CLK a slew of 0.6 ns. The buffers that
-# repair then puts on the longer net take back about 0.15 ns, hence the larger
-# lead asked for.
-set lead 0.65
-set buffer_delay 0.1
-set target [expr {[mean_clock_arrival core_clk $flow(report_corner)] - $lead - $buffer_delay}]
+# cells. Each A_CLK gets a buffer of its own beside the pin, fed from the
+# first net up its branch of the tree that switches early enough, since a long
+# wire from that net straight to the pin gave A_CLK a slew of 0.6 ns.
+proc clock_input_net {inst} {
+  set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+  return [$input getNet]
+}
+proc pin_arrival {inst pin_name} {
+  global flow
+  set pin [get_pins "[string map {\\ {}} [$inst getName]]/$pin_name"]
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $flow(report_corner)]
+  return [sta::time_sta_ui $arrival]
+}
+set mean [mean_clock_arrival core_clk $flow(report_corner)]
+set lead 0.5
+set macro_buffers {}
 set index 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pin [$inst findITerm A_CLK]
   set net [$clock_pin getNet]
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set buffer [$driver getInst]
-    set pin [get_pins "[string map {\\ {}} [$buffer getName]]/[[$driver getMTerm] getName]"]
-    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $flow(report_corner)]
-    if {[sta::time_sta_ui $arrival] <= $target} break
-    set input [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-    set net [$input getNet]
+    if {[pin_arrival [$driver getInst] [[$driver getMTerm] getName]] <= $mean - $lead} break
+    set net [clock_input_net [$driver getInst]]
   }
   set box [$clock_pin getBBox]
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_macro_$index]
@@ -95,15 +99,39 @@ foreach inst [[ord::get_db_block] getInsts] {
   [$buffer findITerm X] connect $buffered
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
-  puts "clock: [$inst getName] A_CLK on [$net getName] through clkbuf_macro_$index"
+  lappend macro_buffers $inst $buffer
   incr index
 }
 estimate_parasitics -placement
 repair_clock_nets
-estimate_parasitics -placement
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
+
+# Move each memory's buffer further up its branch until A_CLK leads by 0.45 ns
+# The buffer and the wire to it add 0.2 to 0.4 ns, which the first choice
+# cannot know.
+for {set round 1} {$round <= 4} {incr round} {
+  # Bring the arrivals up to date
+  mean_clock_arrival core_clk $flow(report_corner)
+  set moved 0
+  foreach {inst buffer} $macro_buffers {
+    if {[pin_arrival $inst A_CLK] <= $mean - $lead + 0.05} continue
+    set driver [[clock_input_net $buffer] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set upstream [clock_input_net [$driver getInst]]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upstream
+    incr moved
+  }
+  puts "clock: round $round moved $moved memory clock buffers up the tree"
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+mean_clock_arrival core_clk $flow(report_corner)
+foreach {inst buffer} $macro_buffers {
+  puts "clock: [$inst getName] A_CLK [format %.3f [pin_arrival $inst A_CLK]] ns from [[clock_input_net $buffer] getName], registers [format %.3f $mean] ns"
+}
 report_clock_skew -digits 3 > $flow(reports)/4_cts_skew.rpt
 report_clock_latency -digits 3 >> $flow(reports)/4_cts_skew.rpt
 
@@ -118,7 +146,7 @@ close $handle
 
 # Repair setup, then hold at both corners
 repair_setup 100
-repair_timing -hold -hold_margin 0.1 -allow_setup_violations -max_buffer_percent 20
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 global_connect

@@ -40,12 +40,12 @@ if {[info exists ::env(ECO_TIME)]} {
   set handle [open $eco_dir/${mode}_$corner.txt w]
   puts $handle [format "# %s %s setup %.4f hold %.4f" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
   report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format end \
-    > $eco_dir/${mode}_$corner.rpt
+    -digits 4 > $eco_dir/${mode}_$corner.rpt
   set report [open $eco_dir/${mode}_$corner.rpt]
   while {[gets $report line] >= 0} {
-    if {[llength $line] < 4 || ![string is double -strict [lindex $line 3]]} continue
+    if {[llength $line] < 5 || ![string is double -strict [lindex $line 4]]} continue
     set name [lindex $line 0]
-    set slack [lindex $line 3]
+    set slack [lindex $line 4]
     if {$slack >= 0} continue
     puts $handle [list $name [expr {-$slack}] [get_property [get_pins $name] slack_max]]
   }

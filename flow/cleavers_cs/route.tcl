@@ -36,12 +36,10 @@ repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 20
 # Repair slew and capacitance once more, since setup repair unbuffers
 repair_design -max_wire_length 600
 
-# Repair hold on placement parasitics, with a margin for the routes
-# On global-route parasitics every hold buffer reroutes its nets, and 1,211
-# endpoints had not been repaired after 30 minutes. The routes read hold up to
-# 0.35 ns worse than placement did, which the margin covers.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.35 -allow_setup_violations -max_buffer_percent 20
+# Hold is repaired after the clock tree and, for what routing leaves, by the
+# ECO stage on extracted parasitics. On global-route parasitics every hold
+# buffer reroutes its nets (1,211 endpoints unrepaired after 30 minutes), and
+# a 0.35 ns margin on placement parasitics put in 6,753 buffers.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
