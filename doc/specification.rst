@@ -285,18 +285,18 @@ with every flip-flop counted at its scan area, plus the macro area, over the
 L-shaped core. The floorplan stage computes the outline from the synthesized
 netlist at 52%.
 
-At three lanes (the floorplan of the RTL at commit ``ee0b752``, from
-``build/cleavers_cs/reports/outline.rpt``):
+At three lanes (the floorplan of the RTL at commit ``0d9ffda`` with the cell
+views that sign-off reads, from ``build/cleavers_cs/reports/outline.rpt``):
 
 ======================================= ==========================
 Quantity                                Value
 ======================================= ==========================
-Standard cells, flip-flops at scan area 0.674 mm2
+Standard cells, flip-flops at scan area 0.675 mm2
 Eight macros (784.48 x 191.34 um each)  1.201 mm2
-L-shaped core at 52%                    3.604 mm2
-Die bounding box                        2,363.52 x 1,818.18 um
-Notch                                   827.52 x 729.54 um
-Die area of the L                       3.694 mm2
+L-shaped core at 52%                    3.614 mm2
+Die bounding box                        2,364.48 x 1,821.96 um
+Notch                                   828.00 x 729.54 um
+Die area of the L                       3.704 mm2
 Core margins                            10.08 um in x, 11.34 um in y
 ======================================= ==========================
 

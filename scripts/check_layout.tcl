@@ -10,15 +10,15 @@ proc fail {message} {
 proc pass {message} { puts "check_layout: ok $message" }
 
 # Figures of the specification's floorplan, in um and mm2
-set die_width 2363.52
-set die_height 1818.18
-set notch_width 827.52
+set die_width 2364.48
+set die_height 1821.96
+set notch_width 828.00
 set notch_height 729.54
 set margin_x 10.08
 set margin_y 11.34
-set die_l_area 3.694
-set core_l_area 3.604
-set cell_area 0.674
+set die_l_area 3.704
+set core_l_area 3.614
+set cell_area 0.675
 set macro_area 1.201
 set macro_width 784.48
 set macro_height 191.34

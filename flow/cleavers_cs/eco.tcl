@@ -125,12 +125,47 @@ dict for {name entry} $misses {
 }
 puts "eco: $index delay cells"
 
-if {$index > 0} {
-  # Legalize the new cells around the fixed rest
+# Put a diode beside each gate that breaks the antenna rule in a report
+proc add_diodes {report_file prefix} {
+  set block [ord::get_db_block]
+  set violations {}
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {[string match *VIOLATED* $line]} { dict set violations $pin_name $net_name }
+  }
+  close $report
+  set nets {}
+  set count 0
+  dict for {pin_name net_name} $violations {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $net_name]] }
+    if {$net eq "NULL"} { flow_fail "antenna report names net $net_name, which the database lacks" }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { flow_fail "antenna report names pin $pin_name, whose cell the database lacks" }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ${prefix}_$count]
+    [$diode findITerm A] connect $net
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend nets $net
+    incr count
+  }
+  puts "eco: $count antenna diodes ($prefix)"
+  return $nets
+}
+
+# Legalize the new cells around the fixed rest, then reroute the touched nets
+proc reroute {touched} {
+  global flow
+  set block [ord::get_db_block]
   remove_fillers
   set fixed {}
   foreach inst [$block getInsts] {
-    if {[string match eco_hold_* [$inst getName]]} continue
+    if {[string match eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend fixed $inst
@@ -139,9 +174,9 @@ if {$index > 0} {
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   foreach inst $fixed { $inst setPlacementStatus PLACED }
-
-  # Reroute the touched nets
-  set_routing_layers -signal $flow(route_bottom)-$flow(route_top) -clock $flow(clock_bottom)-$flow(route_top)
+  foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  }
   global_route -start_incremental
   foreach net $touched {
     set wire [$net getWire]
@@ -151,7 +186,17 @@ if {$index > 0} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $flow(reports)/5_1_eco_drc.rpt -verbose 1
-  check_antennas -report_file $flow(reports)/5_1_eco_antennas.rpt
+}
+
+# Mend hold and antennas, then antennas again for what the new routes leave
+set_routing_layers -signal $flow(route_bottom)-$flow(route_top) -clock $flow(clock_bottom)-$flow(route_top)
+lappend touched {*}[add_diodes $flow(reports)/5_antennas.rpt eco_diode]
+if {[llength $touched]} { reroute $touched }
+for {set round 2} {$round <= 3} {incr round} {
+  set left [check_antennas -report_file $flow(reports)/5_1_eco_antennas.rpt]
+  puts "eco: $left nets break the antenna rule after round [expr {$round - 1}]"
+  if {!$left} break
+  reroute [add_diodes $flow(reports)/5_1_eco_antennas.rpt eco_diode_$round]
 }
 
 check_supplies

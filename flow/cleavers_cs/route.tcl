@@ -45,12 +45,9 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 global_connect
 
-# Put diodes on the nets that break the antenna rule on their global routes
-# Repair after detailed routing reroutes through the congested channel mouths
-# and took over 20 minutes, so it runs here on the guides.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
-global_connect
+# Antenna diodes are put in by the ECO stage on the detailed routes
+# repair_antennas on the global routes rerouted the congested channel mouths
+# for over 15 minutes after putting in 33 diodes.
 
 # Fill the rows before detailed routing, which keeps the fill clean
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
