@@ -166,6 +166,10 @@ R4, R13, R14, R15 and R16, the workload figure and the bench at three, four
 and five lanes for R6, the early sign-off run in both modes for R5 and R7, the
 first synthesis record for R12, and the floorplan check and placement record
 for R10 and R11. The sign-off grid and macro checks passed for R2 on the
-first trial route. The hold at the macro pins after the clock tree for R8 has
-been seen only in the flow's own report of that trial (hold met after the
-tree), and the netlist comparison for R9 has not been run.
+trial routes. For R8, the clock stage measures each memory clock 0.41 to
+0.63 ns ahead of the mean register arrival, and hold after the tree is met
+in the flow's own report; sign-off has not judged it on a routed database of
+the current RTL. For R9, the report-stream comparison gave identical streams
+on the sky130 reference netlist and the second trial's routed IHP netlist.
+For R17, the bench passes with the registered merge; its sign-off slack
+waits for a routed database.

@@ -20,8 +20,14 @@ Trial, ``7482c96`` scripts   route      -1.729   -20.91   -0.059 / -0.118       
 Same, sign-off subset        route      -2.119            -0.084 (fast)            9,811                        first trial to GDS
 Trial, ``ec154bf`` scripts   route      -0.953   -6.59    +0.038 / -0.124          0 (router)                   first trial to GDS
 Same, sign-off subset        route      -1.132            -0.090 (fast)            0          810,630 um2 cells first trial to GDS
+CI, ``6882a35``              placement  -0.025   -0.03    not repaired                        54.1% of the L    first full pass
+Full pass, ``a0de66d``       clock tree 0.000    0.00     +0.297 / +0.083                                       first full pass
+Same                         global rte -0.460   -0.9                     2,037                                 first full pass
+Same                         route                                                 1,678 (it. 11)               first full pass
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
 The DRC column is the router's own count, or sign-off's routing markers on
-the sign-off rows. The kit's DRC deck, LVS and the full sign-off run have not
-been run.
+the sign-off rows; overflow is in gcells over capacity after global routing.
+The kit's DRC deck and LVS passed on the second trial's GDS (first full
+pass). The whole sign-off run has not been made, since no final database of
+the current RTL exists yet.

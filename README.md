@@ -12,37 +12,48 @@ reference.
 
 ![Placed layout](runs/layout_place.png)
 
-The design is **not signed off**. It is placed on its floorplan with scan
-chains stitched, and meets setup at placement. A trial through clock tree,
-routing and GDS does not close yet (setup -1.13 ns at sign-off on the bin read
-across the die), and the full sign-off run has not been made.
+The design is **not signed off**. The current RTL (`0d9ffda`, with the bin
+merge registered after the routed trials) is placed, has its clock trees and
+is globally routed, but detailed routing of this pass did not converge
+(1,678 violations after eleven iterations), so there is no final database of
+it and the whole sign-off run has not been made. The layout above is the
+placed design of that pass; the last routed layout is the second trial's, on
+the RTL of `ee0b752` (`runs/03_trial_route.rst`).
 
 ## Targets and results
 
-Figures are from the runs named, on the commit given (see `runs/`).
+Figures are from the runs named, on the commit given (see `runs/`). The
+design is flat, so its flat timing is the level's own timing.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | placed setup WNS 0.000 ns, TNS 0.00 ns at slow_1p08V_125C (target at placement -0.43 ns) | `make place` in `.ci/run`, `9f7f005` |
-| Sample clock | 20.48 MHz, asynchronous | constrained, crossings bounded to one core period; sdc, constrained and exceptions pass in `func` and `shift` | `signoff --early` in `.ci/run`, `9f7f005` |
-| Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles`); 32 and 28 at four and five lanes | bench in `.ci/run`, `9f7f005`; `make lanes`, `82f2f29` |
-| Size | about 33,000 cells, LANES 3 to 5 | 39,337 cells (36,237 without buffers and ties) at LANES = 3 | first synthesis, `b063fd0` |
-| Outline | L, 1.3:1, notch 35% x 40% | 2,363.52 x 1,818.18 um bounding box, notch 827.52 x 729.54 um, L-shaped die 3.694 mm2, core 3.604 mm2 | `make floorplan` in `.ci/run`, `9f7f005` |
-| Utilization | 52% at the floorplan | 52.0% over the L at the floorplan, 54.0% placed | `make check-floorplan` in `.ci/run`, `9f7f005` |
-| Bench | self-checking, 12 runs under 40 s | 12 of 12 pass, about 19 s of simulation | bench in `.ci/run`, `9f7f005` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass, with 2 survivors listed below | coverage and mutants in `.ci/run`, `9f7f005` |
-| Static IR drop | 3% per rail | not run yet | |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; Metal5 grid only over the macros (open); no TopMetal2 | floorplan check, `9f7f005` |
-| Sign-off | SIGNOFF PASS | not run in full; on the second routed trial placement, grid, macros and routing pass, slack (-1.13 ns setup, -0.090 ns hold), clocks, electrical and antenna fail | `signoff --only` subset, `ec154bf` scripts, RTL `ee0b752` |
+| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | placed WNS -0.025 ns, TNS -0.03 ns (target -0.43 ns); after the clock tree 0.000 ns, hold +0.297 / +0.083 ns (slow / fast); -0.460 ns on global-route parasitics after repair | `make place` in `.ci/run`, `6882a35`; first full pass, `a0de66d` scripts |
+| Sample clock | 20.48 MHz, asynchronous | constrained, crossings bounded to one core period; sdc, constrained and exceptions pass in `func` and `shift`; crossings pass (second trial's database) | `.ci/run`, `6882a35`; first full pass |
+| Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles`) | bench in `.ci/run`, `6882a35` |
+| Size | about 33,000 cells, LANES 3 to 5 | 39,963 cells at LANES = 3 (sky130 reference 43,723) | synthesis of `0d9ffda` |
+| Outline | L, 1.3:1, notch 35% x 40% | 2,364.48 x 1,821.96 um bounding box, notch 828.00 x 729.54 um, L-shaped die 3.704 mm2, core 3.614 mm2 | `make floorplan` in `.ci/run`, `6882a35` |
+| Utilization | 52% at the floorplan | 52.2% over the L at the floorplan, 54.1% placed | `make check-floorplan` in `.ci/run`, `6882a35` |
+| Clock tree | fanout 8, memory clocks about 0.5 ns early | leaves of 8; worst clock pin slew 0.203 ns (slow); each `A_CLK` 0.41 to 0.63 ns ahead of the mean register arrival | first full pass, `a0de66d` scripts |
+| Bench | self-checking, 12 runs under 40 s | 12 of 12 pass (16 items), about 21 s of simulation, FIFO overflow included | bench in `.ci/run`, `6882a35` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 100%, branches 99.0%; mutants 30 of 30 and 20 of 20, no survivor | `.ci/run`, `6882a35` |
+| Static IR drop | 3% per rail | 0.129% VDD, 0.126% VSS at the assumed chip crossings (second trial's database) | sign-off `ir`, first full pass record |
+| Power | reported | 40.56 mW on the workload, typical corner (second trial's database) | sign-off `power`, first full pass record |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, no TopMetal2; Metal5 grid over the macros only (open) | floorplan check, `6882a35` |
+| DRC, LVS | kit decks clean | 0 markers of 862 rules, LVS clean (second trial's GDS) | sign-off `drc`, `lvs`, first full pass record |
+| Port | identical report streams over a 128-chip window | 331 identical words, sky130 and routed IHP netlists (second trial's); remap table 81 rows found in both | `make port-compare`, `remap-check` |
+| Sign-off | SIGNOFF PASS | not run in full; see open items | |
 
 ## Required tools
 
 - `signoff`, the sign-off command installed on the machine. It is the
   project's sign-off, and only SIGNOFF PASS is signed off.
-- OpenROAD, Yosys with `read_slang`, Verilator, Python 3, GNU make.
+- OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with
+  its Python module (`$PYTHON_EXE`), Python 3, GNU make.
 - The IHP SG13G2 kit and the sky130 kit under `$PDK_ROOT` (default
-  `/opt/pdk`). Technology set-up is scripted from the installed kit at build
-  time into `build/kit`, and no kit file is edited or committed.
+  `/opt/pdk`), and OpenROAD-flow-scripts under `$FLOW_HOME` (default
+  `/opt/orfs/flow`), whose platform copy of the IHP cell views sign-off reads
+  and the flow therefore uses too. Technology set-up is scripted into
+  `build/kit` at build time, and no kit file is edited or committed.
 
 ## Use
 
@@ -54,14 +65,18 @@ Figures are from the runs named, on the commit given (see `runs/`).
 | `make model-test` | Reference model self-test |
 | `make cases` | Regenerate `tests/cases` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/cleavers_cs` |
-| `make cts`, `route`, `finish` | Clock tree, routing, and the final database, netlist, DEF, SPEF and GDS |
+| `make cts`, `route`, `eco`, `finish` | Clock tree, routing, the ECO stage (hold delay cells, antenna diodes), and the final database, netlist, DEF, SPEF and GDS |
 | `make synth-sky130` | Reference synthesis with the sky130 leaves |
+| `make signoff` | Every stage to GDS, the sign-off run, then the project's own checks |
+| `make own-checks`, `own-checks-bad` | Scan shift, four-state run, final layout, TopMetal2; and each on a planted fault |
+| `make port-compare`, `remap-check` | Report-stream comparison of the sky130 and IHP netlists, and the remap table check (each with a `-bad` twin) |
 | `make check-floorplan` | Floorplan and scan targets on the placed design |
-| `make picture` | The placed layout picture, `runs/layout_place.png` |
+| `make picture`, `picture-final` | The placed and final layout pictures under `runs/` |
+| `make power-sources` | The static drop's feed points, from the final database |
 
-The test command is `make ci`; `.ci/run` calls it, and took 10.5 minutes
-on a clean checkout of `9f7f005`. A stage is redone when the content of its
-inputs changes.
+The test command is `make ci`; `.ci/run` calls it. A stage is redone when
+the content of its inputs changes. Every result in `runs/` is rebuilt from
+committed files by `make signoff`.
 
 ## Layout of the repository
 
@@ -70,48 +85,51 @@ inputs changes.
 | `rtl/` | SystemVerilog, one module per file; kit leaves in `rtl/ihp/` and `rtl/sky130/` |
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Bit-exact reference model |
-| `tests/` | Case generator, generated cases, the lane-count script |
+| `tests/` | Case generator, generated cases, lane-count script, scan and comparison testbenches |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | Synthesis and the OpenROAD Tcl flow |
-| `signoff/` | Sign-off configuration and the locked limits |
-| `doc/` | Specification, interface, unit page, review table |
+| `scripts/` | The project's own checks, pictures and feed points |
+| `signoff/` | Sign-off configuration, locked limits, feed points, pending list |
+| `doc/` | Specification, interface, unit page, review table, kit port |
 | `runs/` | Records of the runs that decided something |
 
 ## Open items
 
-- Sign-off: `signoff run signoff/cleavers_cs.toml` has not been run in
-  full. Only lock, design, bench, coverage, mutants and the early checks
-  (sdc, constrained, exceptions) have run, and they pass.
-- Clock tree, routing and GDS: two trials of the stage scripts reached GDS
-  (`runs/03_trial_route.rst`). After the clock tree, setup WNS was -0.002 ns
-  and hold +0.126 ns (slow) and +0.020 ns (fast). On the second routed trial
-  (`ec154bf` scripts) sign-off's slack check reads setup -1.13 ns on 49
-  endpoints, all on the bin read from the far banks into `bin_update`, and
-  hold -0.090 ns at the fast corner on a scan path between banks; 114 nets
-  break the antenna rule (no diodes yet), 24 ports have no buffer, and the
-  clock slew at the bank registers reaches 381 ps at the typical corner.
-  Placement, grid, macros and routing pass. The proposed fix of the bin read
-  is to do the modify in each bank's channel, which changes the plan and
-  needs its review first. DRC and LVS with the kit's decks, power and IR drop
-  have not been run.
-- Power grid: Metal1 rails, TopMetal1 straps (the supply pins) and Metal5
-  straps over each macro's full height. The specification's Metal5 straps
-  over the core rows are missing: with them pdngen stops (PDN-0179, unable to
-  repair channels), also with the straps set mid-row clear of the rails' via
-  stacks. The core rails rise straight to TopMetal1.
-- Mutants: two survivors have no test that reaches them: `confirm`'s
-  `fetch_valid` stuck at 1 (the extra word strobes outside a read pass have
-  shown no effect at the ports), and an early write of CARRIER_STEP one cycle
-  before the command's execute state, which no command sequence can observe.
-- Unit placement follows the plan only loosely: the lanes sit in the centre
-  column and the code table in the upper arm, not in the elbow. Any placement
-  region made the global placer diverge (GPL-0305), so only the macros, pins
-  and keep-outs guide placement. Timing is met at placement.
-- Size: the design has 39,337 cells at three lanes, about 19% above the
-  planned 33,000 (the code table alone is 7,300 cells). The locked limits
-  plan 66,000 cells, twice the specification's figure, so the size check
-  is judged at a looser bar than the specification's.
-- The bench does not exercise a sample FIFO overflow (SEARCH_END status 3).
-- The report-stream comparison of the sky130 netlist with the routed IHP
-  netlist, the remap table, the scan shift simulation and the four-state
-  run are not written yet.
+- Routing: detailed routing of the current RTL did not converge with Metal5
+  straps over the core rows (1,678 violations after eleven iterations, about
+  20 fewer an iteration). A pass without them, as on the second trial which
+  routed clean, was started from synthesis; until one routes, there is no
+  final database of the current RTL.
+- Sign-off: `signoff run signoff/cleavers_cs.toml` has not been run in full
+  on any database. On the current RTL, lock, design, bench, coverage and
+  mutants pass, and the early sdc, constrained and exceptions checks pass on
+  the placed design. On the second trial's database (RTL `ee0b752`) these
+  also passed: size, structure, equiv, gatesim, crossings, placement,
+  macros, grid, routing, power, ir, drc and lvs; slack, clocks, electrical
+  and antenna failed there (`runs/03_trial_route.rst`), and the fixes for
+  them (registered bin merge, leaf and memory clock buffers, port buffers,
+  wire caps, antenna diodes in the ECO stage) have not been judged by
+  sign-off on a routed database yet. rtl, corners, parasitics, frozen,
+  rebuilt, levels, goals, faults and record have not run.
+- Power grid: the specification's Metal5 straps over the core rows route
+  badly at the channel mouths (above), so the grid may stay with Metal5 over
+  the macros only, which the specification must then say.
+- Hold and antennas on the routed design are left to the ECO stage, which
+  has run only on the second trial's database (134 diodes and one delay
+  cell, antenna nets from 114 to 15 in one round, 0 router violations).
+- Timing correlation: the flow's own extraction read setup 0.44 ns better
+  than sign-off on the second trial's database; the ECO stage's hold misses
+  were within 30 ps of sign-off's.
+- Unit placement follows the plan only loosely (no placement regions, since
+  they made the global placer diverge); the lanes sit in the centre column.
+- Size: 39,963 cells at three lanes, about 21% above the planned 33,000. The
+  locked limits plan 66,000 cells, twice the specification's figure
+  (`signoff/pending`, own row `limits_cells`).
+- Verification weaknesses: the four-state run is idle only (no command or
+  sample traffic), so `rpt_data` is not judged there; the scan shift run is
+  two-state and zero-delay; the report-stream comparison is zero-delay and
+  two-state, with X exposed by two differently seeded runs; the FIFO can drop
+  about one sample more than an ideal eight-entry FIFO in an overflow burst,
+  within the bench's tolerance.
+- RTL freeze has not been declared: it waits for a routed database of this
+  RTL and the sign-off run on it.
