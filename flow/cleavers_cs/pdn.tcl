@@ -12,15 +12,16 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # Core grid with its TopMetal1 straps as the block's supply pins
-# Metal5 runs parallel to the rails, so the rails rise straight to TopMetal1.
-# Metal5 straps over the rows (mid-row, joined to TopMetal1 only) left the
-# detailed router at 1,700 violations after ten iterations, since Metal5 is
-# the only horizontal layer past the memories' edges at the channel mouths,
-# so the core has none and Metal5 carries supply only over the macros.
+# Metal5 runs parallel to the rails, so the rails rise straight to TopMetal1
+# and the Metal5 straps join only TopMetal1. Each Metal5 strap lies mid-row,
+# between two rails: one over a rail of the other net cut that rail's via
+# stacks along the whole row (PDN-0179).
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -pitch 37.8 -spacing 17.7 -offset 1.29
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Macro grid: Metal5 straps over each macro's whole height
 # VDD! reaches only 38.8 um from the pin edge and VDDARRAY! starts at 45.5 um,
