@@ -3,8 +3,9 @@ First full pass
 
 The RTL of ``0d9ffda`` was taken through synthesis, floorplan, placement,
 clock tree and global routing with the scripts of ``a0de66d``, each stage
-with ``FLOW_THREADS = 8`` in a build folder of its own. Detailed routing did
-not converge, so this pass has no final database and no whole sign-off run.
+with ``FLOW_THREADS = 8`` in a build folder of its own, and again without the
+Metal5 core straps. Detailed routing converged in neither pass, so there is
+no final database of this RTL and no whole sign-off run.
 The checks that do not need the final layout, and the own checks on the
 second trial's database, are recorded below.
 
@@ -79,11 +80,35 @@ global-route parasitics read setup about 0.6 ns worse than extraction did on
 the trials.
 
 Detailed routing started at 18,683 violations and stood at 1,678 after eleven
-iterations, about 20 fewer an iteration at five minutes each. The Metal5
-straps over the core rows, new in this pass, take Metal5 tracks at the
-channel mouths, where Metal5 is the only horizontal layer past the memories'
-edges, and the second trial without them routed clean in 27 iterations. A
-pass with the core straps taken out again was started from synthesis.
+iterations, about 20 fewer an iteration at five minutes each, and was
+stopped. The Metal5 straps over the core rows were new in this pass, and the
+second trial without them had routed clean in 27 iterations, so a second
+pass was made from synthesis without them (``5f63672``):
+
+=============================== ========== ======== ======== =============== ==================================
+Stage, without core straps      Parasitics WNS (ns) TNS (ns) Hold (ns)       Note
+=============================== ========== ======== ======== =============== ==================================
+Placement                       placement  0.000    0.00     not repaired    CI of ``32826f6``
+Clock tree                      placement  0.000    0.00     +0.211 / +0.087 clock pin slew 0.290 ns (slow)
+Global route, after repair      routes     -0.150   -0.4                     1,320 gcells over capacity
+Detailed route                                                               1,434 violations at iteration 7
+=============================== ========== ======== ======== =============== ==================================
+
+Its memory clocks led the mean register arrival (3.387 ns) by 0.48 to
+0.55 ns. The two worst clock pins (``u_confirm/word[60]`` and ``word[41]``,
+0.290 and 0.219 ns at the slow corner) are on one leaf; every other clock
+pin is under 0.12 ns.
+
+Detailed routing of this pass ran 17,785, 5,132, 3,910 and 1,537 violations
+over its first four iterations and then 1,486, 1,467, 1,448 and 1,434: the
+same stall. The core straps are therefore not its cause, and they were put
+back (``627de77``). What the trials did not have, and both passes do: the
+flow platform's technology LEF (``WIREEXTENSION 0.10`` on the routing
+layers, other via rules between Metal5 and TopMetal1), buffers on every
+port and on every wire over 600 um, and the leaf and memory clock buffers
+now placed inside the bank channels. The router's violation report was not
+written before the runs were stopped; the next pass must write it at an
+early iteration and find the rule and the place before changing anything.
 
 
 Sign-off

@@ -24,6 +24,10 @@ CI, ``6882a35``              placement  -0.025   -0.03    not repaired          
 Full pass, ``a0de66d``       clock tree 0.000    0.00     +0.297 / +0.083                                       first full pass
 Same                         global rte -0.460   -0.9                     2,037                                 first full pass
 Same                         route                                                 1,678 (it. 11)               first full pass
+CI, ``32826f6``, no straps   placement  0.000    0.00     not repaired                        54.1% of the L    first full pass
+No core straps, ``5f63672``  clock tree 0.000    0.00     +0.211 / +0.087                                       first full pass
+Same                         global rte -0.150   -0.4                     1,320                                 first full pass
+Same                         route                                                 1,434 (it. 7)                first full pass
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
 The DRC column is the router's own count, or sign-off's routing markers on

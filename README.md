@@ -14,11 +14,12 @@ reference.
 
 The design is **not signed off**. The current RTL (`0d9ffda`, with the bin
 merge registered after the routed trials) is placed, has its clock trees and
-is globally routed, but detailed routing of this pass did not converge
-(1,678 violations after eleven iterations), so there is no final database of
-it and the whole sign-off run has not been made. The layout above is the
-placed design of that pass; the last routed layout is the second trial's, on
-the RTL of `ee0b752` (`runs/03_trial_route.rst`).
+is globally routed, but detailed routing did not converge in either pass of
+it (1,678 and 1,434 violations, stalling at about 20 fewer an iteration), so
+there is no final database of it and the whole sign-off run has not been
+made. The layout above is the placed design of the first pass; the last
+routed layout is the second trial's, on the RTL of `ee0b752`
+(`runs/03_trial_route.rst`). See `runs/04_first_full_pass.rst`.
 
 ## Targets and results
 
@@ -27,7 +28,7 @@ design is flat, so its flat timing is the level's own timing.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | placed WNS -0.025 ns, TNS -0.03 ns (target -0.43 ns); after the clock tree 0.000 ns, hold +0.297 / +0.083 ns (slow / fast); -0.460 ns on global-route parasitics after repair | `make place` in `.ci/run`, `6882a35`; first full pass, `a0de66d` scripts |
+| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | placed WNS -0.025 ns, TNS -0.03 ns (target -0.43 ns); after the clock tree 0.000 ns, hold +0.297 / +0.083 ns (slow / fast); -0.460 ns on global-route parasitics after repair; not routed | `make place` in `.ci/run`, `6882a35`; first full pass, `a0de66d` scripts |
 | Sample clock | 20.48 MHz, asynchronous | constrained, crossings bounded to one core period; sdc, constrained and exceptions pass in `func` and `shift`; crossings pass (second trial's database) | `.ci/run`, `6882a35`; first full pass |
 | Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles`) | bench in `.ci/run`, `6882a35` |
 | Size | about 33,000 cells, LANES 3 to 5 | 39,963 cells at LANES = 3 (sky130 reference 43,723) | synthesis of `0d9ffda` |
@@ -38,7 +39,7 @@ design is flat, so its flat timing is the level's own timing.
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 100%, branches 99.0%; mutants 30 of 30 and 20 of 20, no survivor | `.ci/run`, `6882a35` |
 | Static IR drop | 3% per rail | 0.129% VDD, 0.126% VSS at the assumed chip crossings (second trial's database) | sign-off `ir`, first full pass record |
 | Power | reported | 40.56 mW on the workload, typical corner (second trial's database) | sign-off `power`, first full pass record |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, no TopMetal2; Metal5 grid over the macros only (open) | floorplan check, `6882a35` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, no TopMetal2; Metal5 straps over the core rows and the macros, TopMetal1 straps | floorplan check, `6882a35` |
 | DRC, LVS | kit decks clean | 0 markers of 862 rules, LVS clean (second trial's GDS) | sign-off `drc`, `lvs`, first full pass record |
 | Port | identical report streams over a 128-chip window | 331 identical words, sky130 and routed IHP netlists (second trial's); remap table 81 rows found in both | `make port-compare`, `remap-check` |
 | Sign-off | SIGNOFF PASS | not run in full; see open items | |
@@ -95,11 +96,14 @@ committed files by `make signoff`.
 
 ## Open items
 
-- Routing: detailed routing of the current RTL did not converge with Metal5
-  straps over the core rows (1,678 violations after eleven iterations, about
-  20 fewer an iteration). A pass without them, as on the second trial which
-  routed clean, was started from synthesis; until one routes, there is no
-  final database of the current RTL.
+- Routing: detailed routing of the current RTL stalls at about 1,500
+  violations, with and without the Metal5 straps over the core rows, where
+  the second trial had routed clean. The candidates are what both passes
+  added: the flow platform's technology LEF (`WIREEXTENSION 0.10`, other
+  Metal5 to TopMetal1 via rules), port buffers and 600 um wire caps, and
+  clock buffers inside the bank channels. The router's violation report has
+  not been read yet; until the cause is found there is no final database of
+  the current RTL.
 - Sign-off: `signoff run signoff/cleavers_cs.toml` has not been run in full
   on any database. On the current RTL, lock, design, bench, coverage and
   mutants pass, and the early sdc, constrained and exceptions checks pass on
@@ -111,9 +115,13 @@ committed files by `make signoff`.
   wire caps, antenna diodes in the ECO stage) have not been judged by
   sign-off on a routed database yet. rtl, corners, parasitics, frozen,
   rebuilt, levels, goals, faults and record have not run.
-- Power grid: the specification's Metal5 straps over the core rows route
-  badly at the channel mouths (above), so the grid may stay with Metal5 over
-  the macros only, which the specification must then say.
+- Power grid: Metal1 rails, Metal5 straps mid-row over the core and over
+  each macro, and TopMetal1 straps (the supply pins), as the specification
+  gives. IR drop was judged only on the second trial's grid, which had no
+  Metal5 over the core rows.
+- Clock tree: the pass without core straps had two clock pins on one leaf at
+  0.290 and 0.219 ns of slew (slow corner), which may break the 150 ps limit
+  at the typical corner.
 - Hold and antennas on the routed design are left to the ECO stage, which
   has run only on the second trial's database (134 diodes and one delay
   cell, antenna nets from 114 to 15 in one round, 0 router violations).
