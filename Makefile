@@ -63,7 +63,7 @@ power-sources-check: $(FLOW_BUILD)/6_final.odb
 # The own checks run whatever the verdict, and make fails if either does.
 signoff: finish synth-sky130
 	@status=0; \
-	$(SIGNOFF) run signoff/cleavers_cs.toml -j $(FLOW_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/cleavers_cs.toml -j $(FLOW_THREADS) --record || status=1; \
 	$(MAKE) -k power-sources-check own-checks own-checks-bad \
 	  port-compare port-compare-bad remap-check remap-check-bad || status=1; \
 	exit $$status

@@ -319,8 +319,12 @@ East strip     Below the notch, above the east stack        ``cand_capture``
 ============== ============================================ =========================================
 
 Each stack is two face-to-face pairs. The lower macro of a pair is placed MX
-with its pins up, the upper one R0 with its pins down, and the 62 um channel
-between them holds both banks' channel logic and opens on the centre column.
+with its pins up, the upper one R0 with its pins down, and the 92 um channel
+between them (90 um rounded up to whole rows) holds both banks' channel logic
+and opens on the centre column. A channel's nets leave it only through its
+mouth, on Metal3 and Metal5, and the width is set by their count: a 60 um
+mouth did not route. The placer may fill at most 30% of a channel's rows,
+which keeps most other logic out.
 The macros block Metal1 to Metal4, so only Metal5 crosses them, and the lanes
 sit where no macro is. Macros are R0 or MX only, because their pins lie on
 Metal2 along one long edge.

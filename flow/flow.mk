@@ -22,7 +22,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 
 export FLOW_BUILD KIT FLOW_THREADS PDK_ROOT FLOW_HOME
 
-.PHONY: FORCE kit synth synth-sky130 floorplan place cts route eco finish ci \
+.PHONY: FORCE kit synth synth-sky130 floorplan place cts grt route eco finish ci \
         check-floorplan check-floorplan-bad flow-clean
 FORCE:
 
@@ -71,15 +71,17 @@ $(eval $(call flow_stage,2_1_floorplan,1_synth.v,floorplan))
 $(eval $(call flow_stage,2_floorplan,2_1_floorplan.odb,pdn))
 $(eval $(call flow_stage,3_place,2_floorplan.odb,place))
 $(eval $(call flow_stage,4_cts,3_place.odb,clock))
-$(eval $(call flow_stage,5_route,4_cts.odb,route))
-$(eval $(call flow_stage,5_1_eco,5_route.odb,eco))
-$(eval $(call flow_stage,6_final,5_1_eco.odb,finish))
+$(eval $(call flow_stage,5_1_grt,4_cts.odb,grt))
+$(eval $(call flow_stage,5_2_route,5_1_grt.odb,route))
+$(eval $(call flow_stage,5_3_eco,5_2_route.odb,eco))
+$(eval $(call flow_stage,6_final,5_3_eco.odb,finish))
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
-route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_1_eco.odb
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 
 # Floorplan and scan targets on the floorplan and the placed design

@@ -18,7 +18,7 @@ set start_utilization 0.52
 set placed_ceiling 0.62
 set macro_halo_x 10.0
 set macro_halo_y 2.0
-set channel 60.0
+set channel 90.0
 set chain_count 8
 set top_signal_layer Metal5
 set pin_sides {

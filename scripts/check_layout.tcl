@@ -22,7 +22,7 @@ set cell_area 0.675
 set macro_area 1.201
 set macro_width 784.48
 set macro_height 191.34
-set channel 62.0
+set channel 92.16
 set placed_ceiling 0.62
 
 # Tolerances: lengths to the database grid, areas to the specification's rounding
@@ -135,7 +135,7 @@ set core_area [area_mm2 $core_points]
 if {![near $die_area $die_l_area $area_tolerance]} { fail "die area of the L is [format %.4f $die_area] mm2, not $die_l_area" } else { pass "die area of the L [format %.4f $die_area] mm2" }
 if {![near $core_area $core_l_area $area_tolerance]} { fail "core area of the L is [format %.4f $core_area] mm2, not $core_l_area" } else { pass "core area of the L [format %.4f $core_area] mm2" }
 
-# Check the macros: bank order up each stack, MX below R0 in each pair, 62 um channels
+# Check the macros: bank order up each stack, MX below R0 in each pair, 92 um channels
 set stacks {west {} east {}}
 set found 0
 foreach inst [$block getInsts] {

@@ -1,7 +1,7 @@
 # Cleavers-CS ECO on the routed database
 source [file join [file dirname [info script]] setup.tcl]
 set eco_dir $flow(build)/eco
-set spef $eco_dir/5_route.spef
+set spef $eco_dir/5_2_route.spef
 set corners {
   slow_1p08V_125C {slow_1p08V_125C slow_1p08V_125C}
   typ_1p20V_25C {typ_1p20V_25C typ_1p20V_25C}
@@ -11,7 +11,7 @@ set modes {func constraints/cleavers_cs.sdc shift constraints/cleavers_cs_shift.
 
 # Extract as sign-off does, with the technology LEF's cut resistances
 if {[info exists ::env(ECO_EXTRACT)]} {
-  read_db $flow(build)/5_route.odb
+  read_db $flow(build)/5_2_route.odb
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
@@ -33,7 +33,7 @@ if {[info exists ::env(ECO_TIME)]} {
   read_lef $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
   read_liberty $flow(kit)/sg13g2_stdcell_$cell_corner.lib
   read_liberty $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist_$macro_corner.lib
-  read_db $flow(build)/5_route.odb
+  read_db $flow(build)/5_2_route.odb
   read_spef $spef
   set ::clock_tree_built 1
   read_sdc [dict get $modes $mode]
@@ -90,7 +90,7 @@ foreach mode [dict keys $modes] {
 # Put the smallest delay cell that covers each miss with 30 ps to spare
 # between the endpoint and its net, beside the endpoint. A miss stays if the
 # endpoint's setup slack cannot take four times that delay.
-load_stage $flow(build)/5_route.odb
+load_stage $flow(build)/5_2_route.odb
 set block [ord::get_db_block]
 set delays {sg13g2_dlygate4sd1_1 0.12 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd3_1 0.3}
 set touched {}
@@ -185,19 +185,19 @@ proc reroute {touched} {
   global_route -end_incremental -allow_congestion
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $flow(reports)/5_1_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $flow(reports)/5_3_eco_drc.rpt -verbose 1
 }
 
 # Mend hold and antennas, then antennas again for what the new routes leave
 set_routing_layers -signal $flow(route_bottom)-$flow(route_top) -clock $flow(clock_bottom)-$flow(route_top)
-lappend touched {*}[add_diodes $flow(reports)/5_antennas.rpt eco_diode]
+lappend touched {*}[add_diodes $flow(reports)/5_2_route_antennas.rpt eco_diode]
 if {[llength $touched]} { reroute $touched }
 for {set round 2} {$round <= 3} {incr round} {
-  set left [check_antennas -report_file $flow(reports)/5_1_eco_antennas.rpt]
+  set left [check_antennas -report_file $flow(reports)/5_3_eco_antennas.rpt]
   puts "eco: $left nets break the antenna rule after round [expr {$round - 1}]"
   if {!$left} break
-  reroute [add_diodes $flow(reports)/5_1_eco_antennas.rpt eco_diode_$round]
+  reroute [add_diodes $flow(reports)/5_3_eco_antennas.rpt eco_diode_$round]
 }
 
 check_supplies
-save_stage 5_1_eco
+save_stage 5_3_eco

@@ -1,7 +1,7 @@
 # Cleavers-CS final views
 source [file join [file dirname [info script]] setup.tcl]
 # Start from the ECO stage's database, or from routing where no ECO stage has run
-set start [expr {[file exists $flow(build)/5_1_eco.odb] ? "5_1_eco" : "5_route"}]
+set start [expr {[file exists $flow(build)/5_3_eco.odb] ? "5_3_eco" : "5_2_route"}]
 load_stage $flow(build)/$start.odb
 set ::clock_tree_built 1
 read_flow_sdc

@@ -99,7 +99,12 @@ if {[llength $bank_macros] != 7 || $candidate_macro eq ""} {
 }
 
 # Stack banks 0-3 on the west edge, and banks 4-6 under the candidate memory on the east edge
-set channel 60.0
+# Each channel carries both banks' address, write and read wires out through
+# its mouth on Metal3 and Metal5 only, since Metal4 cannot climb over the
+# macros. A 60 um mouth holds about 280 horizontal tracks on the two layers
+# for about 280 nets, and detailed routing did not converge there; 90 um
+# holds about 430.
+set channel 90.0
 set pair_gap 10.0
 set macro_width [microns [[[lindex $bank_macros 0] getMaster] getWidth]]
 set west_x $core_left
@@ -142,6 +147,15 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 foreach gap $gaps {
   lassign $gap x0 y0 x1 y1
   create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+
+# Keep the channels for the banks' own logic
+# The placer filled the channels' free rows with sorter cells and hold buffers,
+# whose nets then crowded the mouths too. The two banks' logic takes about 15%
+# of a channel's rows.
+foreach entry $channels {
+  lassign [lindex $entry 0] x0 y0 x1 y1
+  create_blockage -region [list $x0 $y0 $x1 $y1] -max_density 30
 }
 
 # Thin out the channel mouths on the centre column

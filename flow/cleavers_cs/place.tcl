@@ -12,6 +12,19 @@ global_placement -timing_driven -routability_driven -density $density -pad_left 
 global_connect
 check_supplies pins
 
+# Open the bank channels to the legalizer
+# The detailed placer takes every blockage as full, so the channels' density
+# limits, which only steer the global placer, go once it has run. The bank
+# logic then stays in its channel.
+set channel_blockages {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {abs([$blockage getMaxDensity] - 30.0) < 0.01} { lappend channel_blockages $blockage }
+}
+if {[llength $channel_blockages] != 4} {
+  flow_fail "expected four channel blockages, found [llength $channel_blockages]"
+}
+foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }
+
 # Stitch eight chains by location, the sample_clk flops on a chain of their own
 stitch_scan_chains 8 $flow(reports)/scan_chains.rpt
 save_stage 3_1_global_place
