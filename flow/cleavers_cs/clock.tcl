@@ -52,6 +52,36 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr pulled
 }
 puts "clock: pulled $pulled leaf buffers back to their registers"
+
+# Give each register that hangs on a branch net far from its driver a buffer
+# The tree builder left some sinks directly on upper branch nets, up to 820 um
+# from the driver, where the clock slew at the pin reached 0.38 ns (slow corner)
+# once the read capture registers were put beside the memory pins.
+set isolated 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  set driver_box [[$driver getInst] getBBox]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {[[$sink getMaster] isBlock] || [regexp {^(clkbuf|clkload|delaybuf)} [$sink getName]]} continue
+    set box [$sink getBBox]
+    if {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin]) < [ord::microns_to_dbu 150]} continue
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_sink_$isolated]
+    set buffered [odb::dbNet_create [ord::get_db_block] clknet_sink_$isolated]
+    $buffered setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr isolated
+  }
+}
+puts "clock: gave $isolated far registers a buffer of their own"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -110,8 +140,9 @@ estimate_parasitics -placement
 
 # Move each memory's buffer further up its branch until A_CLK leads by 0.45 ns
 # The buffer and the wire to it add 0.2 to 0.4 ns, which the first choice
-# cannot know.
-for {set round 1} {$round <= 4} {incr round} {
+# cannot know. The west banks hang below the trunk's delay buffers, about
+# 0.1 ns apart, and four rounds left bank 0 level with its registers.
+for {set round 1} {$round <= 12} {incr round} {
   # Bring the arrivals up to date
   mean_clock_arrival core_clk $flow(report_corner)
   set moved 0

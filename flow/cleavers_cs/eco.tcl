@@ -9,6 +9,11 @@ set corners {
 }
 set modes {func constraints/cleavers_cs.sdc shift constraints/cleavers_cs_shift.sdc}
 
+# Hold target of the ECO's own timing
+# Sign-off read five scan endpoints up to 5 ps worse than this timing did on
+# the first routed pass, so endpoints under 20 ps of slack count as misses.
+set hold_target 0.02
+
 # Extract as sign-off does, with the technology LEF's cut resistances
 if {[info exists ::env(ECO_EXTRACT)]} {
   read_db $flow(build)/5_2_route.odb
@@ -39,15 +44,15 @@ if {[info exists ::env(ECO_TIME)]} {
   read_sdc [dict get $modes $mode]
   set handle [open $eco_dir/${mode}_$corner.txt w]
   puts $handle [format "# %s %s setup %.4f hold %.4f" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
-  report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format end \
+  report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_target -format end \
     -digits 4 > $eco_dir/${mode}_$corner.rpt
   set report [open $eco_dir/${mode}_$corner.rpt]
   while {[gets $report line] >= 0} {
     if {[llength $line] < 5 || ![string is double -strict [lindex $line 4]]} continue
     set name [lindex $line 0]
     set slack [lindex $line 4]
-    if {$slack >= 0} continue
-    puts $handle [list $name [expr {-$slack}] [get_property [get_pins $name] slack_max]]
+    if {$slack >= $hold_target} continue
+    puts $handle [list $name [expr {$hold_target - $slack}] [get_property [get_pins $name] slack_max]]
   }
   close $report
   close $handle
@@ -87,11 +92,53 @@ foreach mode [dict keys $modes] {
   }
 }
 
+# Open the global router's window before any cell or net is made
+# Delay cells and nets made before the window had no wire after detailed
+# routing on two runs, also when their pins were reconnected inside it; made
+# inside it, every touched net was routed. The routed-net check at the end of
+# the stage stops on any net left without a wire.
+proc begin_edit {} {
+  remove_fillers
+  global_route -start_incremental
+}
+
+# Legalize the new cells around the fixed rest, then reroute the touched nets
+proc end_edit {touched} {
+  global flow
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $fixed { $inst setPlacementStatus PLACED }
+  foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  }
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $flow(reports)/5_3_eco_drc.rpt -verbose 1
+  set unrouted [llength [lmap net $touched { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
+  puts "eco: [llength $touched] nets rerouted, $unrouted of them without a wire"
+}
+
 # Put the smallest delay cell that covers each miss with 30 ps to spare
 # between the endpoint and its net, beside the endpoint. A miss stays if the
 # endpoint's setup slack cannot take four times that delay.
 load_stage $flow(build)/5_2_route.odb
 set block [ord::get_db_block]
+set_routing_layers -signal $flow(route_bottom)-$flow(route_top) -clock $flow(clock_bottom)-$flow(route_top)
+begin_edit
 set delays {sg13g2_dlygate4sd1_1 0.12 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd3_1 0.3}
 set touched {}
 set index 0
@@ -158,46 +205,20 @@ proc add_diodes {report_file prefix} {
   return $nets
 }
 
-# Legalize the new cells around the fixed rest, then reroute the touched nets
-proc reroute {touched} {
-  global flow
-  set block [ord::get_db_block]
-  remove_fillers
-  set fixed {}
-  foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend fixed $inst
-    }
-  }
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  foreach inst $fixed { $inst setPlacementStatus PLACED }
-  foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
-  }
-  global_route -start_incremental
-  foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental -allow_congestion
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $flow(reports)/5_3_eco_drc.rpt -verbose 1
-}
-
 # Mend hold and antennas, then antennas again for what the new routes leave
-set_routing_layers -signal $flow(route_bottom)-$flow(route_top) -clock $flow(clock_bottom)-$flow(route_top)
 lappend touched {*}[add_diodes $flow(reports)/5_2_route_antennas.rpt eco_diode]
-if {[llength $touched]} { reroute $touched }
+end_edit $touched
 for {set round 2} {$round <= 3} {incr round} {
   set left [check_antennas -report_file $flow(reports)/5_3_eco_antennas.rpt]
   puts "eco: $left nets break the antenna rule after round [expr {$round - 1}]"
   if {!$left} break
-  reroute [add_diodes $flow(reports)/5_3_eco_antennas.rpt eco_diode_$round]
+  begin_edit
+  end_edit [add_diodes $flow(reports)/5_3_eco_antennas.rpt eco_diode_$round]
 }
 
+set left [check_antennas -report_file $flow(reports)/5_3_eco_antennas.rpt]
+puts "eco: $left nets break the antenna rule after the last round"
+
+check_routed_nets
 check_supplies
 save_stage 5_3_eco

@@ -33,10 +33,40 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Put an antenna diode beside each memory input
+# The memory's abstract gives its inputs no gate area, so check_antennas
+# passes a long wire into them that sign-off fails (365 against 200 on a
+# write data input, first routed pass). One diode for each net at each memory
+# sits beside the first of its pins there; tie cells already sit beside theirs.
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set done {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    if {[lsearch -exact $done $net] >= 0} continue
+    lappend done $net
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {$tied} continue
+    set pin [$iterm getBBox]
+    set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] memory_diode_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation [$pin xMin] [$pin yMin]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+puts "grt: $diodes antenna diodes beside memory inputs"
+global_connect
+detailed_placement
+
 # Route globally, leaving the last overflow to the detailed router
 # Each channel's nets leave it through its mouth on Metal3 and Metal5. Any
 # overflow is reported, and detailed routing clears it or fails on it.
-global_route -congestion_report_file $flow(reports)/5_congestion.rpt -allow_congestion
+global_route -congestion_report_file $flow(reports)/5_congestion.rpt -allow_congestion -verbose
 
 # Repair timing on the global routes, then legalize and reroute only what moved
 # Buffers are not removed here, as remove_buffers crashes the global router
@@ -44,11 +74,11 @@ global_route -congestion_report_file $flow(reports)/5_congestion.rpt -allow_cong
 # Buffer the long nets first: the bank outputs toward bin_update and the bus
 # to the far macros broke slew and capacitance on the first trial route.
 estimate_parasitics -global_routing
-repair_design -max_wire_length 600
+repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 20
 
 # Repair slew and capacitance once more, since setup repair unbuffers
-repair_design -max_wire_length 600
+repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
 
 # Hold is repaired after the clock tree and, for what routing leaves, by the
 # ECO stage on extracted parasitics. On global-route parasitics every hold
@@ -65,9 +95,29 @@ global_connect
 # -2.0 ns on the first trial of this stage.
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_legalized
-repair_design -max_wire_length 600
+repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 10
 global_route -start_incremental
+
+# Drive each memory input from a sg13g2_buf_4 at least
+# Sign-off read 0.670 ns of slew against the limit of 0.5952 ns at the
+# candidate memory's A_ADDR[0], driven by a sg13g2_buf_1 320 um away, where
+# global-route parasitics had read it inside the 20% margin. The swap is made
+# inside the global router's window, so that the router sees it.
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[[$cell getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+    $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    incr upsized
+  }
+}
+puts "grt: $upsized memory input drivers sized up to sg13g2_buf_4"
 detailed_placement
 global_route -end_incremental -allow_congestion
 global_connect

@@ -25,6 +25,39 @@ if {[llength $channel_blockages] != 4} {
 }
 foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }
 
+# Put each memory's read capture register beside its data pin
+# A_DOUT may drive 64 fF, and nothing stands between it and its register. The
+# global placer pulled those registers up to 350 um along the channels toward
+# the mouths, where the wire broke that limit on the first routed pass.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    foreach load [$net getITerms] {
+      set register [$load getInst]
+      if {$register eq $inst || [[$load getMTerm] getName] ne "D"} continue
+      if {![regexp {^sg13g2_s?df} [[$register getMaster] getName]]} continue
+      set height [[$register getMaster] getHeight]
+      set width [[$register getMaster] getWidth]
+      # The pin edge faces the channel: below the macro for R0, above for MX
+      if {[$pin yMin] < $middle} {
+        set y [expr {[$box yMin] - $height - [ord::microns_to_dbu 2.0]}]
+      } else {
+        set y [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]
+      }
+      $register setLocation [expr {$pin_x - $width / 2}] $y
+      incr moved
+    }
+  }
+}
+puts "place: moved $moved read capture registers beside their memory pins"
+if {$moved < 400} { flow_fail "expected about 470 read capture registers, moved $moved" }
+
 # Stitch eight chains by location, the sample_clk flops on a chain of their own
 stitch_scan_chains 8 $flow(reports)/scan_chains.rpt
 save_stage 3_1_global_place

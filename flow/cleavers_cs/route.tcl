@@ -16,6 +16,7 @@ check_antennas -report_file $flow(reports)/5_2_route_antennas.rpt
 
 # Check and report
 estimate_parasitics -global_routing
+check_routed_nets
 check_supplies
 report_clock_slew 5_2_route
 report_stage_timing 5_2_route

@@ -62,3 +62,25 @@ proc check_supplies {{grid full}} {
   }
   puts "check: every supply pin reaches the grid"
 }
+
+# Every signal net with two or more pins has a routed wire
+# A net that the ECO stage made before the global router's incremental window
+# was never routed, and only LVS found it; this stops the stage instead.
+proc check_routed_nets {} {
+  set block [ord::get_db_block]
+  set unrouted {}
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    } else {
+      incr routed
+    }
+  }
+  if {[llength $unrouted]} {
+    flow_fail "[llength $unrouted] nets have no routed wire: [join [lrange $unrouted 0 9] {, }]"
+  }
+  puts "check: every one of $routed signal nets has a routed wire"
+}
