@@ -166,10 +166,10 @@ R4, R13, R14, R15 and R16, the workload figure and the bench at three, four
 and five lanes for R6, the early sign-off run in both modes for R5 and R7, the
 first synthesis record for R12, and the floorplan check and placement record
 for R10 and R11. The sign-off grid and macro checks passed for R2 on the
-trial routes. For R8, the clock stage measures each memory clock 0.41 to
-0.63 ns ahead of the mean register arrival, and hold after the tree is met
-in the flow's own report; sign-off has not judged it on a routed database of
-the current RTL. For R9, the report-stream comparison gave identical streams
-on the sky130 reference netlist and the second trial's routed IHP netlist.
-For R17, the bench passes with the registered merge; its sign-off slack
-waits for a routed database.
+trial routes, and again on the routed database of ``888e76e``. For R8, the
+clock stage of that run put each memory clock 0.50 to 0.77 ns ahead of the
+mean register arrival (bank 4 at 0.77 ns), and sign-off's slack check passed
+setup and hold at every corner in both modes on it. For R9, the report-stream
+comparison gave the model's 331 words on the sky130 reference netlist and on
+that run's routed IHP netlist. For R17, sign-off's setup slack on that
+routed database is +0.341 ns at the slow corner, and every bench run passes.

@@ -324,7 +324,10 @@ between them (90 um rounded up to whole rows) holds both banks' channel logic
 and opens on the centre column. A channel's nets leave it only through its
 mouth, on Metal3 and Metal5, and the width is set by their count: a 60 um
 mouth did not route. The placer may fill at most 30% of a channel's rows,
-which keeps most other logic out.
+which keeps most other logic out. Each register that ``A_DOUT`` drives sits
+beside its pin, since the pin may drive at most 64 fF, and each memory input
+that no tie cell drives has an antenna diode beside it, since the memory's
+abstract gives its inputs no gate area.
 The macros block Metal1 to Metal4, so only Metal5 crosses them, and the lanes
 sit where no macro is. Macros are R0 or MX only, because their pins lie on
 Metal2 along one long edge.
@@ -445,3 +448,12 @@ Check                   What it shows
 
 Each has a ``-bad`` target that plants a fault and passes only if the check
 fails on it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0d9ffda``. On its routed database the sign-off
+run passed every function check (bench, coverage, mutants, equivalence, the
+RTL-to-netlist comparison and the gate-level runs), and none of the layout
+runs' reports called for an RTL change. From here on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.

@@ -28,10 +28,20 @@ CI, ``32826f6``, no straps   placement  0.000    0.00     not repaired          
 No core straps, ``5f63672``  clock tree 0.000    0.00     +0.211 / +0.087                                       first full pass
 Same                         global rte -0.150   -0.4                     1,320                                 first full pass
 Same                         route                                                 1,434 (it. 7)                first full pass
+Routed pass 1, ``ad40132``   clock tree 0.000    0.00     +0.211 / +0.084                                       routed pass
+Same                         global rte -0.044   -0.04    +0.089 / -0.077 n. p.                                 routed pass
+Same                         route      -0.046   -0.05    +0.089 / -0.077          0 (router)                   routed pass
+Same, sign-off               final      +0.323            -0.005 (fast)            0 (deck)   829,012 um2 cells routed pass
+Routed pass 2, ``888e76e``   placement  0.000    0.00     not repaired                        54.1% of the L    routed pass
+Same                         clock tree 0.000    0.00     +0.230 / +0.075                                       routed pass
+Same                         global rte -0.059   -0.12    +0.094 / -0.061 6                                     routed pass
+Same                         route      -0.054   -0.11    +0.094 / -0.061          0 (router)                   routed pass
+Same, sign-off               final      +0.341            +0.013 (fast)            0 (deck)   834,871 um2 cells routed pass
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
 The DRC column is the router's own count, or sign-off's routing markers on
-the sign-off rows; overflow is in gcells over capacity after global routing.
-The kit's DRC deck and LVS passed on the second trial's GDS (first full
-pass). The whole sign-off run has not been made, since no final database of
-the current RTL exists yet.
+the trial rows, or the kit's deck in sign-off on the routed passes; overflow
+is in gcells over capacity after the first global route ("n. p.": not
+printed, as the first routed pass ran it without ``-verbose``; it wrote no
+congestion report file). Sign-off rows give its own slack at the worst
+corner of either mode.

@@ -10,39 +10,43 @@ correlation and the DwPTS phase quadruple. It is one flat block,
 L-shaped outline. The sky130 build of the same RTL is the synthesized
 reference.
 
-![Placed layout](runs/layout_place.png)
+![Routed layout](runs/layout_final.png)
 
-The design is **not signed off**. The current RTL (`0d9ffda`, with the bin
-merge registered after the routed trials) is placed, has its clock trees and
-is globally routed, but detailed routing did not converge in either pass of
-it (1,678 and 1,434 violations, stalling at about 20 fewer an iteration), so
-there is no final database of it and the whole sign-off run has not been
-made. The layout above is the placed design of the first pass; the last
-routed layout is the second trial's, on the RTL of `ee0b752`
-(`runs/03_trial_route.rst`). See `runs/04_first_full_pass.rst`.
+**SIGNOFF PASS.** `make signoff` on commit `888e76e` (RTL of `0d9ffda`,
+frozen) built every stage to GDS and ran `signoff run
+signoff/cleavers_cs.toml` in both modes, `func` and `shift`, at every
+corner: `SIGNOFF PASS cleavers_cs: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record`. The project's own checks passed after it,
+and each failed on its planted fault. The record is `runs/05_routed_pass.rst`,
+with the tool's lines in `runs/05_signoff.txt` and its figures in
+`runs/signoff.csv`. The design is flat, so its flat timing is the level's
+own timing. The picture above is the final database (`make picture-final`);
+the grey blocks are the memories.
 
 ## Targets and results
 
-Figures are from the runs named, on the commit given (see `runs/`). The
-design is flat, so its flat timing is the level's own timing.
+Figures are from the run named, on the commit given (see `runs/`). "Sign-off"
+is the `make signoff` run on `888e76e`; "flow" is the flow's own report in
+that run.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | placed WNS -0.025 ns, TNS -0.03 ns (target -0.43 ns); after the clock tree 0.000 ns, hold +0.297 / +0.083 ns (slow / fast); -0.460 ns on global-route parasitics after repair; not routed | `make place` in `.ci/run`, `6882a35`; first full pass, `a0de66d` scripts |
-| Sample clock | 20.48 MHz, asynchronous | constrained, crossings bounded to one core period; sdc, constrained and exceptions pass in `func` and `shift`; crossings pass (second trial's database) | `.ci/run`, `6882a35`; first full pass |
-| Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles`) | bench in `.ci/run`, `6882a35` |
-| Size | about 33,000 cells, LANES 3 to 5 | 39,963 cells at LANES = 3 (sky130 reference 43,723) | synthesis of `0d9ffda` |
-| Outline | L, 1.3:1, notch 35% x 40% | 2,364.48 x 1,821.96 um bounding box, notch 828.00 x 729.54 um, L-shaped die 3.704 mm2, core 3.614 mm2 | `make floorplan` in `.ci/run`, `6882a35` |
-| Utilization | 52% at the floorplan | 52.2% over the L at the floorplan, 54.1% placed | `make check-floorplan` in `.ci/run`, `6882a35` |
-| Clock tree | fanout 8, memory clocks about 0.5 ns early | leaves of 8; worst clock pin slew 0.203 ns (slow); each `A_CLK` 0.41 to 0.63 ns ahead of the mean register arrival | first full pass, `a0de66d` scripts |
-| Bench | self-checking, 12 runs under 40 s | 12 of 12 pass (16 items), about 21 s of simulation, FIFO overflow included | bench in `.ci/run`, `6882a35` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 100%, branches 99.0%; mutants 30 of 30 and 20 of 20, no survivor | `.ci/run`, `6882a35` |
-| Static IR drop | 3% per rail | 0.129% VDD, 0.126% VSS at the assumed chip crossings (second trial's database) | sign-off `ir`, first full pass record |
-| Power | reported | 40.56 mW on the workload, typical corner (second trial's database) | sign-off `power`, first full pass record |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, no TopMetal2; Metal5 straps over the core rows and the macros, TopMetal1 straps | floorplan check, `6882a35` |
-| DRC, LVS | kit decks clean | 0 markers of 862 rules, LVS clean (second trial's GDS) | sign-off `drc`, `lvs`, first full pass record |
-| Port | identical report streams over a 128-chip window | 331 identical words, sky130 and routed IHP netlists (second trial's); remap table 81 rows found in both | `make port-compare`, `remap-check` |
-| Sign-off | SIGNOFF PASS | not run in full; see open items | |
+| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | setup +0.341 ns (slow corner, `func`), hold +0.013 ns (fast corner); flow: placed 0.000 ns, global route -0.059 ns, routed -0.054 ns on global-route parasitics | sign-off, `888e76e` |
+| Sample clock | 20.48 MHz, asynchronous | crossings 6 of 6 with the four listed crossings; sdc, constrained and exceptions pass in both modes | sign-off, `888e76e` |
+| Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles`) | sign-off, `888e76e` |
+| Size | about 33,000 cells, LANES 3 to 5 | 39,955 cells as synthesized at LANES = 3, 36,828 without buffers and ties (sky130 reference 43,723); 49,806 placed cells in the final database | sign-off, `888e76e` |
+| Outline | L, 1.3:1, notch 35% x 40% | 2,364.48 x 1,821.96 um bounding box, notch 828.00 x 729.54 um, L-shaped die 3.7039 mm2, L-shaped core 3.6140 mm2 | `check-layout` in `make signoff`, `888e76e` |
+| Utilization | 52% at the floorplan | 52.2% over the L at the floorplan, 54.1% placed, 56.3% final (cells and macros over the L) | `make ci` on a clean clone of `888e76e`; `check-layout` in `make signoff` |
+| Clock tree | fanout 8, memory clocks about 0.5 ns early | clock pin slew 59 ps at the typical corner (limit 150 ps), port skew 0.348 ns (limit 0.5); each `A_CLK` 0.50 to 0.77 ns ahead of the mean register arrival (bank 4 0.77, the rest 0.50 to 0.59) | sign-off `clocks`; flow clock stage |
+| Electrical | kit limits | slew, capacitance and fanout pass at every corner; worst memory input slew 0.417 ns (limit 0.5952), worst `A_DOUT` load 7.4 fF (limit 64) | sign-off, `888e76e` |
+| Bench | self-checking, 12 runs under 40 s | 16 of 16 items; gate-level runs 24 of 24 on the synthesized and final netlists | sign-off, `888e76e` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 100% (1,050 of 1,050), branches 99.0% (519 of 524); mutants 30 of 30 and control mutants 20 of 20 caught | sign-off, `888e76e` |
+| Static IR drop | 3% per rail | 0.066% on VDD and 0.066% on VSS, fed at 328 and 317 assumed TopMetal2 crossings | sign-off `ir`, `888e76e` |
+| Power | reported | 40.13 mW on the workload, typical corner | sign-off `power`, `888e76e` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, 0 nets above Metal5, no TopMetal2 shape | sign-off `routing`; `check-topmetal2` |
+| DRC, LVS, antennas | kit decks clean | 0 markers of 862 rules; LVS clean, 199,352 instances and 49,684 nets; 0 antenna nets | sign-off, `888e76e` |
+| Port | identical report streams over a 128-chip window | the model's 331 words from the sky130 and routed IHP netlists; remap table 81 rows found in both | `port-compare`, `remap-check` in `make signoff`, `888e76e` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `make signoff`, `888e76e` |
 
 ## Required tools
 
@@ -66,7 +70,7 @@ design is flat, so its flat timing is the level's own timing.
 | `make model-test` | Reference model self-test |
 | `make cases` | Regenerate `tests/cases` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/cleavers_cs` |
-| `make cts`, `route`, `eco`, `finish` | Clock tree, routing, the ECO stage (hold delay cells, antenna diodes), and the final database, netlist, DEF, SPEF and GDS |
+| `make cts`, `grt`, `route`, `eco`, `finish` | Clock tree, global routing with repair, detailed routing, the ECO stage (hold delay cells, antenna diodes), and the final database, netlist, DEF, SPEF and GDS |
 | `make synth-sky130` | Reference synthesis with the sky130 leaves |
 | `make signoff` | Every stage to GDS, the sign-off run, then the project's own checks |
 | `make own-checks`, `own-checks-bad` | Scan shift, four-state run, final layout, TopMetal2; and each on a planted fault |
@@ -77,7 +81,9 @@ design is flat, so its flat timing is the level's own timing.
 
 The test command is `make ci`; `.ci/run` calls it. A stage is redone when
 the content of its inputs changes. Every result in `runs/` is rebuilt from
-committed files by `make signoff`.
+committed files by `make signoff` (which writes `runs/signoff.csv`) and
+`make picture picture-final`; the `make signoff` run on `888e76e` took 54
+minutes on 8 threads from the floorplan on, 23 of them in the kit's DRC deck.
 
 ## Layout of the repository
 
@@ -96,48 +102,41 @@ committed files by `make signoff`.
 
 ## Open items
 
-- Routing: detailed routing of the current RTL stalls at about 1,500
-  violations, with and without the Metal5 straps over the core rows, where
-  the second trial had routed clean. The candidates are what both passes
-  added: the flow platform's technology LEF (`WIREEXTENSION 0.10`, other
-  Metal5 to TopMetal1 via rules), port buffers and 600 um wire caps, and
-  clock buffers inside the bank channels. The router's violation report has
-  not been read yet; until the cause is found there is no final database of
-  the current RTL.
-- Sign-off: `signoff run signoff/cleavers_cs.toml` has not been run in full
-  on any database. On the current RTL, lock, design, bench, coverage and
-  mutants pass, and the early sdc, constrained and exceptions checks pass on
-  the placed design. On the second trial's database (RTL `ee0b752`) these
-  also passed: size, structure, equiv, gatesim, crossings, placement,
-  macros, grid, routing, power, ir, drc and lvs; slack, clocks, electrical
-  and antenna failed there (`runs/03_trial_route.rst`), and the fixes for
-  them (registered bin merge, leaf and memory clock buffers, port buffers,
-  wire caps, antenna diodes in the ECO stage) have not been judged by
-  sign-off on a routed database yet. rtl, corners, parasitics, frozen,
-  rebuilt, levels, goals, faults and record have not run.
-- Power grid: Metal1 rails, Metal5 straps mid-row over the core and over
-  each macro, and TopMetal1 straps (the supply pins), as the specification
-  gives. IR drop was judged only on the second trial's grid, which had no
-  Metal5 over the core rows.
-- Clock tree: the pass without core straps had two clock pins on one leaf at
-  0.290 and 0.219 ns of slew (slow corner), which may break the 150 ps limit
-  at the typical corner.
-- Hold and antennas on the routed design are left to the ECO stage, which
-  has run only on the second trial's database (134 diodes and one delay
-  cell, antenna nets from 114 to 15 in one round, 0 router violations).
-- Timing correlation: the flow's own extraction read setup 0.44 ns better
-  than sign-off on the second trial's database; the ECO stage's hold misses
-  were within 30 ps of sign-off's.
+Nothing that sign-off judges is open. What it does not judge, or judges
+only in part, and what the runs left:
+
+- Size: 39,955 cells as synthesized at three lanes, about 21% above the
+  specification's 33,000. The locked limits plan 66,000 cells, twice the
+  specification's figure; sign-off judges the locked figure
+  (`signoff/pending`, own row `limits_cells`).
+- Hold margin: the worst hold slack at sign-off is +13 ps (fast corner, a
+  scan path in `code_table`). The ECO stage repairs endpoints under 20 ps of
+  its own timing, which read up to 5 ps better than sign-off's on the first
+  routed pass.
+- Memory clocks: bank 4's `A_CLK` leads the mean register arrival by
+  0.77 ns, more than the planned 0.5 ns; the other seven lead by 0.50 to
+  0.59 ns. Setup and hold pass at every corner with it.
+- Left out by sign-off, in its own notes (`runs/05_signoff.txt`): DRC
+  density; the inside of the memory (a black box in DRC and LVS); glitch
+  power; the equivalence checks compare with `scan_en` and `test_mode` at 0
+  and leave out `scan_out` (the own scan shift run covers the chains);
+  extraction corners are the nominal rules' capacitance times 1.12 and 0.88;
+  the static drop has ideal supplies at the assumed feed points. The kit's
+  stricter antenna deck was not run on the GDS.
+- Equivalence with the RTL: 57 of 21,121 compare points rest on random runs
+  of 20,000 cycles, not on a proof (sign-off `rtl` note).
 - Unit placement follows the plan only loosely (no placement regions, since
   they made the global placer diverge); the lanes sit in the centre column.
-- Size: 39,963 cells at three lanes, about 21% above the planned 33,000. The
-  locked limits plan 66,000 cells, twice the specification's figure
-  (`signoff/pending`, own row `limits_cells`).
 - Verification weaknesses: the four-state run is idle only (no command or
   sample traffic), so `rpt_data` is not judged there; the scan shift run is
   two-state and zero-delay; the report-stream comparison is zero-delay and
   two-state, with X exposed by two differently seeded runs; the FIFO can drop
   about one sample more than an ideal eight-entry FIFO in an overflow burst,
   within the bench's tolerance.
-- RTL freeze has not been declared: it waits for a routed database of this
-  RTL and the sign-off run on it.
+- The SDC sets no clock-path transition limit, so the own clock-path slew
+  check is not written; sign-off's `clocks` check judges clock pin slew
+  (59 ps against 150 ps at the typical corner).
+
+RTL freeze: the RTL is frozen at `0d9ffda` (see the specification). After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
