@@ -26,8 +26,8 @@ the grey blocks are the memories.
 ## Targets and results
 
 Figures are from the run named, on the commit given (see `runs/`). "Sign-off"
-is the `make signoff` run on `888e76e`; "flow" is the flow's own report in
-that run.
+is the `make signoff` run on `888e76e`, and "flow" is the flow's own report
+in that run.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
@@ -102,41 +102,42 @@ minutes on 8 threads from the floorplan on, 23 of them in the kit's DRC deck.
 
 ## Open items
 
-Nothing that sign-off judges is open. What it does not judge, or judges
-only in part, and what the runs left:
+Nothing that sign-off judges is open. The items below are what it does not
+judge or judges only in part, and what the runs left.
 
-- Size: 39,955 cells as synthesized at three lanes, about 21% above the
+- Size is 39,955 cells as synthesized at three lanes, about 21% above the
   specification's 33,000. The locked limits plan 66,000 cells, twice the
-  specification's figure; sign-off judges the locked figure
+  specification's figure, and sign-off judges the locked figure
   (`signoff/pending`, own row `limits_cells`).
-- Hold margin: the worst hold slack at sign-off is +13 ps (fast corner, a
-  scan path in `code_table`). The ECO stage repairs endpoints under 20 ps of
-  its own timing, which read up to 5 ps better than sign-off's on the first
+- The worst hold slack at sign-off is +13 ps, at the fast corner on a scan
+  path in `code_table`. The ECO stage repairs endpoints under 20 ps of its
+  own timing, which read up to 5 ps better than sign-off's on the first
   routed pass.
-- Memory clocks: bank 4's `A_CLK` leads the mean register arrival by
-  0.77 ns, more than the planned 0.5 ns; the other seven lead by 0.50 to
-  0.59 ns. Setup and hold pass at every corner with it.
-- Left out by sign-off, in its own notes (`runs/05_signoff.txt`): DRC
-  density; the inside of the memory (a black box in DRC and LVS); glitch
-  power; the equivalence checks compare with `scan_en` and `test_mode` at 0
-  and leave out `scan_out` (the own scan shift run covers the chains);
-  extraction corners are the nominal rules' capacitance times 1.12 and 0.88;
-  the static drop has ideal supplies at the assumed feed points. The kit's
-  stricter antenna deck was not run on the GDS.
-- Equivalence with the RTL: 57 of 21,121 compare points rest on random runs
-  of 20,000 cycles, not on a proof (sign-off `rtl` note).
-- Unit placement follows the plan only loosely (no placement regions, since
-  they made the global placer diverge); the lanes sit in the centre column.
-- Verification weaknesses: the four-state run is idle only (no command or
-  sample traffic), so `rpt_data` is not judged there; the scan shift run is
-  two-state and zero-delay; the report-stream comparison is zero-delay and
-  two-state, with X exposed by two differently seeded runs; the FIFO can drop
-  about one sample more than an ideal eight-entry FIFO in an overflow burst,
-  within the bench's tolerance.
-- The SDC sets no clock-path transition limit, so the own clock-path slew
-  check is not written; sign-off's `clocks` check judges clock pin slew
-  (59 ps against 150 ps at the typical corner).
+- Bank 4's `A_CLK` leads the mean register arrival by 0.77 ns, more than the
+  planned 0.5 ns. The other seven lead by 0.50 to 0.59 ns, and setup and
+  hold pass at every corner.
+- Sign-off's own notes (`runs/05_signoff.txt`) list what it leaves out. DRC
+  density is not checked, and the memory is a black box in DRC and LVS.
+  Glitch power is left out. The equivalence checks hold `scan_en` and
+  `test_mode` at 0 and do not compare `scan_out`, which the scan shift run
+  covers. The extraction corners scale the nominal rules' capacitance by
+  1.12 and 0.88, and the static drop takes ideal supplies at the assumed
+  feed points.
+- The kit's stricter antenna deck was not run on the GDS.
+- In the comparison of the final netlist with the RTL, 57 of 21,121 compare
+  points rest on random runs of 20,000 cycles and not on a proof.
+- Unit placement follows the plan only loosely, because placement regions
+  made the global placer diverge. The lanes sit in the centre column.
+- The four-state run is idle only (no command or sample traffic), so
+  `rpt_data` is not judged there. The scan shift run and the report-stream
+  comparison are two-state and zero-delay, and the comparison exposes X by
+  two differently seeded runs. The FIFO can drop about one sample more than
+  an ideal eight-entry FIFO in an overflow burst, within the bench's
+  tolerance.
+- The SDC sets no clock-path transition limit, so no own clock-path slew
+  check is written. Sign-off's `clocks` check judges clock pin slew (59 ps
+  against 150 ps at the typical corner).
 
-RTL freeze: the RTL is frozen at `0d9ffda` (see the specification). After
-the freeze an RTL change needs a reason from a report, a review or a failing
+The RTL is frozen at `0d9ffda`, as the specification states. After the
+freeze an RTL change needs a reason from a report, a review or a failing
 test, written in its commit.
