@@ -154,5 +154,13 @@ comparison (the model's 331 words from four runs) and the remap check. The
 committed feed points match the final database (328 VDD and 317 VSS
 points).
 
+A second ``make signoff`` ran from a clean clone of ``b1c1aaf``, whose flow
+files are those of ``888e76e``, with an empty build folder and an empty home
+folder. It took 58 minutes, gave the same stage figures and the same
+``runs/signoff.csv``, and ended ``SIGNOFF PASS cleavers_cs: 28 passed; not
+applicable: lock, frozen, rebuilt, levels, faults, record``, since the clone
+had no locked copy of the limits beside it to compare with. Its own checks
+passed as well.
+
 Not run: the kit's stricter antenna deck on the GDS, and a second seed of
 sign-off's sampled checks.

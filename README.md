@@ -20,8 +20,9 @@ rebuilt, levels, faults, record`. The project's own checks passed after it,
 and each failed on its planted fault. The record is `runs/05_routed_pass.rst`,
 with the tool's lines in `runs/05_signoff.txt` and its figures in
 `runs/signoff.csv`. The design is flat, so its flat timing is the level's
-own timing. The picture above is the final database (`make picture-final`);
-the grey blocks are the memories.
+own timing. A second `make signoff` from a clean clone of `b1c1aaf` (the
+same flow files) gave the same figures and SIGNOFF PASS. The picture above
+is the final database (`make picture-final`), with the memories in grey.
 
 ## Targets and results
 
