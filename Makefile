@@ -20,6 +20,9 @@ help:
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/port.mk
+include scripts/antenna.mk
+include scripts/clock.mk
+include scripts/handoff.mk
 
 # Reference model
 model-test:
@@ -60,10 +63,14 @@ power-sources-check: $(FLOW_BUILD)/6_final.odb
 	  echo "power-sources-check: the committed feed points match the final database"
 
 # Every stage to GDS, the sign-off run, then the project's own checks
-# The own checks run whatever the verdict, and make fails if either does.
+# The own checks run whatever the verdict, and make fails if either does. The
+# strict antenna deck runs beside the sign-off run, on four threads.
 signoff: finish synth-sky130
-	@status=0; \
+	@mkdir -p $(CHECK_BUILD); status=0; \
+	$(MAKE) antenna-strict FLOW_THREADS=4 > $(CHECK_BUILD)/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run signoff/cleavers_cs.toml -j $(FLOW_THREADS) --record || status=1; \
-	$(MAKE) -k power-sources-check own-checks own-checks-bad \
+	if wait $$antenna; then grep "^antenna_strict: \(total\|PASS\)" $(CHECK_BUILD)/antenna_strict.log; \
+	else tail -30 $(CHECK_BUILD)/antenna_strict.log; echo "signoff: the strict antenna check failed"; status=1; fi; \
+	$(MAKE) -k power-sources-check own-checks own-checks-bad antenna-strict-bad \
 	  port-compare port-compare-bad remap-check remap-check-bad || status=1; \
 	exit $$status

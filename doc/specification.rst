@@ -205,6 +205,11 @@ The units, their interfaces and the hand-over between them are given in the
 unit page. The lane count ``LANES`` is a parameter of the top from 3 to 5, and
 every lane does correlation work at every setting.
 
+The planning estimate of about 33,000 standard cells was set before trial
+synthesis. At three lanes, the smallest setting, synthesis gives 39,955 cells
+(36,828 without buffers and tie cells), so the block's size is about 40,000
+cells. The sky130 reference synthesis of the same RTL has 43,723 cells.
+
 Memories
 --------
 
@@ -326,8 +331,8 @@ mouth, on Metal3 and Metal5, and the width is set by their count: a 60 um
 mouth did not route. The placer may fill at most 30% of a channel's rows,
 which keeps most other logic out. Each register that ``A_DOUT`` drives sits
 beside its pin, since the pin may drive at most 64 fF, and each memory input
-that no tie cell drives has an antenna diode beside it, since the memory's
-abstract gives its inputs no gate area.
+that no tie cell drives has an antenna diode beside it, since the flow's own
+antenna check passed a long wire into a memory input that sign-off failed.
 The macros block Metal1 to Metal4, so only Metal5 crosses them, and the lanes
 sit where no macro is. Macros are R0 or MX only, because their pins lie on
 Metal2 along one long edge.

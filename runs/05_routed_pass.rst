@@ -70,8 +70,9 @@ causes:
   stage's own timing saw with a little positive slack. The ECO stage now
   treats endpoints under 20 ps of hold slack as misses.
 - antenna: one net, ``A_DIN[48]`` of bank 3, at a ratio of 364.93 on Metal3
-  (limit 200). The memory's abstract gives its inputs no gate area, so the
-  flow's own check passes such nets. The global-route stage now puts an
+  (limit 200), which the flow's own check had passed. The memory's abstract
+  does give its inputs a gate area (0.20085 um2 on Metal2), so the cause of
+  that difference is not known. The global-route stage now puts an
   antenna diode beside each memory input that no tie cell drives.
 - electrical: 62 ``A_DOUT`` pins over their 64 fF limit (up to 104.2 fF), since
   the global placer had pulled the read capture registers up to 366 um along

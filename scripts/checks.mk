@@ -32,16 +32,19 @@ scan-shift-bad: | $(CHECK_BAD)
 	@grep -q "^scan_shift: FAIL chain 3," $(CHECK_BAD)/scan_shift.log || { echo "scan-shift-bad: chain 3 was not the one caught"; exit 1; }
 	@echo "scan-shift-bad: the check failed on chain 3, as it must"
 
-# Four-state run from reset
+# Four-state run from reset through a short search with traffic on every link
 four-state:
 	scripts/four_state.sh $(FINAL_V) $(CHECK_BUILD)/four_state
 
+# Force rpt_data[13] to X on the first report word of the search
 four-state-bad: | $(CHECK_BAD)
-	@if FOUR_STATE_DEFINES=-DFORCE_X_OUTPUT scripts/four_state.sh $(FINAL_V) $(CHECK_BAD)/four_state > $(CHECK_BAD)/four_state.log 2>&1; then \
+	@if FOUR_STATE_DEFINES=-DFORCE_X_REPORT scripts/four_state.sh $(FINAL_V) $(CHECK_BAD)/four_state > $(CHECK_BAD)/four_state.log 2>&1; then \
 	  echo "four-state-bad: the forced X passed"; exit 1; fi
-	@grep "^four_state: .*FAIL" $(CHECK_BAD)/four_state.log | head -4
-	@grep -q "^four_state: FAIL at .* rpt_valid x" $(CHECK_BAD)/four_state.log || { echo "four-state-bad: the forced rpt_valid was not caught"; exit 1; }
-	@echo "four-state-bad: the check failed on the forced output, as it must"
+	@grep "^four_state: .*\(FAIL\|forced\)" $(CHECK_BAD)/four_state.log | head -4
+	@grep -q "^four_state: rpt_data\[13\] forced to X" $(CHECK_BAD)/four_state.log || { echo "four-state-bad: the X was never planted"; exit 1; }
+	@grep -q "^four_state: FAIL at .* rpt_data .* while rpt_valid is high, unknown bits 13$$" $(CHECK_BAD)/four_state.log || \
+	  { echo "four-state-bad: the forced rpt_data bit was not caught"; exit 1; }
+	@echo "four-state-bad: the check failed on the forced rpt_data bit, as it must"
 
 # Outline, macros, pins and utilization of the final database
 check-layout: | $(CHECK_BUILD)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state reset run
+# Four-state run with traffic
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -48,10 +48,12 @@ others=$(grep -v 'sorry: ifnone with an edge-sensitive path' "$work/build.log" |
 (( others == 0 )) || { grep -v 'sorry: ifnone' "$work/build.log" | head -20; fail "$others unexpected messages from Icarus"; }
 echo "four_state: built in $((SECONDS - start)) s"
 
-# Reset and run
-status=0
-timeout 600 vvp -n "$work/four_state.vvp" > "$work/sim.log" 2>&1 || status=$?
-grep '^four_state:' "$work/sim.log" || true
+# Reset, then run the traffic, showing the bench's progress as it comes
+echo "four_state: simulating, log in $work/sim.log"
+set +e
+timeout 600 vvp -n "$work/four_state.vvp" 2>&1 | tee "$work/sim.log" | grep --line-buffered '^four_state:'
+status=${PIPESTATUS[0]}
+set -e
 (( status == 124 )) && fail "simulation timed out"
 (( status == 0 )) || fail "simulation ended with status $status, log in $work/sim.log"
 grep -q '^four_state: PASS' "$work/sim.log" || fail "no verdict in $work/sim.log"

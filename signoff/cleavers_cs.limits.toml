@@ -60,3 +60,9 @@ output_ns = [0.0, 4.3]
 [[goal]]
 figure = "bench_sample_cycles"
 max = 45
+
+# Outline at RTL freeze: the L-shaped die at 52% starting utilization has a
+# 2,364.48 x 1,821.96 um bounding box, which sign-off measures
+[[goal]]
+figure = "die_area_um2"
+max = 4310000

@@ -3,15 +3,17 @@ source [file join [file dirname [info script]] setup.tcl]
 set eco_dir $flow(build)/eco
 set spef $eco_dir/5_2_route.spef
 set corners {
-  slow_1p08V_125C {slow_1p08V_125C slow_1p08V_125C}
-  typ_1p20V_25C {typ_1p20V_25C typ_1p20V_25C}
-  fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_m55C}
+  slow_1p08V_125C {slow_1p08V_125C slow_1p08V_125C 1.12}
+  typ_1p20V_25C {typ_1p20V_25C typ_1p20V_25C 1.0}
+  fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_m55C 0.88}
 }
 set modes {func constraints/cleavers_cs.sdc shift constraints/cleavers_cs_shift.sdc}
 
 # Hold target of the ECO's own timing
-# Sign-off read five scan endpoints up to 5 ps worse than this timing did on
-# the first routed pass, so endpoints under 20 ps of slack count as misses.
+# On one database this timing and sign-off's agree to 0.001 ps. The ECO's own
+# cells, diodes and reroutes then took up to 4.4 ps off endpoints that it left
+# alone (routed pass, fast corner), so endpoints under 20 ps count as misses,
+# which keeps about 15 ps at sign-off.
 set hold_target 0.02
 
 # Extract as sign-off does, with the technology LEF's cut resistances
@@ -23,6 +25,22 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   write_spef $spef
+
+  # Scale the capacitance for each corner, as sign-off does
+  # The kit's extraction rules are nominal only. Sign-off takes 1.12 times
+  # their capacitance at the slow corner and 0.88 times at the fast one, and
+  # the nominal figure alone read hold up to 10 ps better than sign-off at
+  # the fast corner.
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  dict for {corner names} $corners {
+    set scale [lindex $names 2]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} { flow_fail "no *C_UNIT 1 PF line in $spef" }
+    set handle [open $eco_dir/5_2_route_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+  }
   exit 0
 }
 
@@ -39,7 +57,7 @@ if {[info exists ::env(ECO_TIME)]} {
   read_liberty $flow(kit)/sg13g2_stdcell_$cell_corner.lib
   read_liberty $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist_$macro_corner.lib
   read_db $flow(build)/5_2_route.odb
-  read_spef $spef
+  read_spef $eco_dir/5_2_route_$corner.spef
   set ::clock_tree_built 1
   read_sdc [dict get $modes $mode]
   set handle [open $eco_dir/${mode}_$corner.txt w]

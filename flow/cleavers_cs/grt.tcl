@@ -34,10 +34,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Put an antenna diode beside each memory input
-# The memory's abstract gives its inputs no gate area, so check_antennas
-# passes a long wire into them that sign-off fails (365 against 200 on a
-# write data input, first routed pass). One diode for each net at each memory
-# sits beside the first of its pins there; tie cells already sit beside theirs.
+# check_antennas passed a long wire into a memory input that sign-off failed
+# (365 against 200 on a write data input, first routed pass). One diode for
+# each net at each memory sits beside the first of its pins there; tie cells
+# already sit beside theirs.
 set diodes 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
