@@ -71,6 +71,6 @@ signoff: finish synth-sky130
 	$(SIGNOFF) run signoff/cleavers_cs.toml -j $(FLOW_THREADS) --record || status=1; \
 	if wait $$antenna; then grep "^antenna_strict: \(total\|PASS\)" $(CHECK_BUILD)/antenna_strict.log; \
 	else tail -30 $(CHECK_BUILD)/antenna_strict.log; echo "signoff: the strict antenna check failed"; status=1; fi; \
-	$(MAKE) -k power-sources-check own-checks own-checks-bad antenna-strict-bad \
+	$(MAKE) -k power-sources-check own-checks own-checks-bad antenna-strict-bad clock-report clock-report-bad \
 	  port-compare port-compare-bad remap-check remap-check-bad || status=1; \
 	exit $$status
