@@ -37,6 +37,8 @@ Same                         clock tree 0.000    0.00     +0.230 / +0.075       
 Same                         global rte -0.059   -0.12    +0.094 / -0.061 6                                     routed pass
 Same                         route      -0.054   -0.11    +0.094 / -0.061          0 (router)                   routed pass
 Same, sign-off               final      +0.341            +0.013 (fast)            0 (deck)   834,871 um2 cells routed pass
+Closure, ``6bbd7e1``         final      0.000    0.00     +0.132 / +0.014                                       closure
+Same, sign-off               final      +0.341            +0.019 (fast)            0 (deck)   835,045 um2 cells closure
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
 The DRC column is the router's own count, or sign-off's routing markers on
