@@ -39,6 +39,7 @@ Same                         route      -0.054   -0.11    +0.094 / -0.061       
 Same, sign-off               final      +0.341            +0.013 (fast)            0 (deck)   834,871 um2 cells routed pass
 Closure, ``6bbd7e1``         final      0.000    0.00     +0.132 / +0.014                                       closure
 Same, sign-off               final      +0.341            +0.019 (fast)            0 (deck)   835,045 um2 cells closure
+Release 1.0, ``071bc56``     final      +0.341            +0.019 (fast)            0 (deck)   835,045 um2 cells release 1.0
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
 The DRC column is the router's own count, or sign-off's routing markers on

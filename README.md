@@ -12,7 +12,13 @@ reference.
 
 ![Routed layout](runs/layout_final.png)
 
-**Release 1.0.** SIGNOFF PASS. `make signoff` on commit `6bbd7e1` (RTL of
+**Release 1.0 is commit `071bc56`.** On a clean checkout of it, with an
+empty build folder, `make signoff` (59 minutes on 8 threads), `make handoff`
+and `signoff run signoff/cleavers_cs.toml --release` all passed, the last
+with `SIGNOFF PASS cleavers_cs: 30 passed; not applicable: frozen, rebuilt,
+levels, faults` (`runs/07_release.rst`). Its figures are those below.
+
+SIGNOFF PASS. `make signoff` on commit `6bbd7e1` (RTL of
 `0d9ffda`, frozen) built the design to GDS and ran `signoff run
 signoff/cleavers_cs.toml` in both modes, `func` and `shift`, at every corner:
 `SIGNOFF PASS cleavers_cs: 29 passed; not applicable: frozen, rebuilt,
@@ -29,7 +35,8 @@ the memories in grey.
 
 Figures are from the run named, on the commit given (see `runs/`). "Sign-off"
 is the `make signoff` run on `6bbd7e1`, and "flow" is the flow's own report
-in that run.
+in that run. The release run of `071bc56` gave the same figures and the same
+final database.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
@@ -133,6 +140,9 @@ what the runs left.
   covers. The extraction corners scale the nominal rules' capacitance by
   1.12 and 0.88, and the static drop takes ideal supplies at the assumed
   feed points.
+- The sign-off command's release run leaves out the kit's extra DRC rules at
+  this size and ran 590 rules. The `make signoff` runs ran all 862 rules
+  with 0 markers.
 - The stricter antenna deck reports only violations, so the margin of the
   memory nets to the ratio limit is not known.
 - In the comparison of the final netlist with the RTL, 57 of 21,121 compare
