@@ -6,7 +6,8 @@ through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R13 to R16 come from a
-second reading of the plan, and R17 from the routed trials.
+second reading of the plan, R17 from the routed trials, and R18 to R22 from the
+plan of interface revision 2 and its ECO on the release 1.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +161,68 @@ second reading of the plan, and R17 from the routed trials.
        and add, so a read-modify-write takes five edges instead of four.
      - Sign-off slack on the routed design, and every bench run that updates
        bins.
+   * - R18
+     - high
+     - The overflow count takes a dropped sample about four ``core_clk`` edges
+       after its ``sample_clk`` edge, and SAMPLE_CYCLES changes on an internal
+       sample-done pulse, so neither event can be placed in the cycle of a
+       clear from the ports. With the order in that cycle left free, a design
+       with the priority swapped or the clear lost in that cycle passes every
+       run.
+     - The interface page fixes one outcome for each meet, with the event
+       counted after the clear. It takes the clear's cycle from the
+       acceptance of the WRITE_REG payload word and gives the window in which
+       a dropped sample may be counted on either side.
+     - Unit check ``make unit-clear`` (``tests/unit_clear_tb.sv``), which drives
+       each clear and its event into one cycle, and ``make unit-clear-bad``,
+       which plants the swapped priority and must fail.
+   * - R19
+     - high
+     - The read-only registers are decoded on the low address bits. Once 0x08
+       and 0x09 take writes, a decode that ignores bit 3 also writes MARGIN
+       and SUBFRAME_CHIPS. Random mutants may miss the new lines, and the
+       report-stream comparison never read STATUS or SAMPLE_CYCLES.
+     - Fault entries in the sign-off configuration (priority swapped, clear
+       lost, a clear that also writes its neighbour, a clear refused during a
+       search), each of which the bench or the unit check must fail. The
+       report-stream comparison overflows the FIFO, reads STATUS before and
+       after its clear, and reads SAMPLE_CYCLES after its clear with samples
+       paused.
+     - Bench run ``clear`` and the sign-off fault entries, and the
+       comparison's ``-bad`` netlist with one clear removed.
+   * - R20
+     - medium
+     - Rerouted long nets break the antenna rule again, and repair cells
+       placed outside the router's window are left unrouted.
+     - Each ECO round opens the incremental global route before the patch,
+       the spare cells and the repairs, legalizes with the release 1.0 cells
+       locked, reroutes, and repeats diode rounds until the antenna check
+       reports 0, then fills.
+     - Sign-off antenna, routing and lvs, and the strict antenna deck on the
+       ECO's GDS.
+   * - R21
+     - medium
+     - Detailed routing on a routed database moves neighbouring wires and
+       clock trunks, and the frozen check judges the clock tree's cells,
+       places and sinks but no wire.
+     - The clock wiring must not change, and every rerouted net is counted
+       against the patch.
+     - Own check ``make clock-wiring``, which compares the wiring of every
+       clock net in the start and final databases, with
+       ``clock-wiring-bad``, and setup and hold at every corner on the
+       untouched endpoints in the run record.
+   * - R22
+     - high
+     - The synthesis stamp of the release 1.1 tree hashes the new RTL, so the
+       release 1.0 flow would lay out the new RTL from scratch. Only a prefix
+       of the 1.0 database's hash was recorded, and the own checks read the
+       final database by its name.
+     - The start database is built from an archive of the release commit in a
+       build folder of its own and compared with a committed full hash. The
+       ECO's final database has a name of its own, which every check reads
+       through one variable.
+     - The hash comparison of the start database in ``make signoff``, which
+       fails on a mismatch or a missing commit.
 
 Of the covering tests and runs, these have passed: the bench runs for R1, R3,
 R4, R13, R14, R15 and R16, the workload figure and the bench at three, four
@@ -173,3 +236,8 @@ setup and hold at every corner in both modes on it. For R9, the report-stream
 comparison gave the model's 331 words on the sky130 reference netlist and on
 that run's routed IHP netlist. For R17, sign-off's setup slack on that
 routed database is +0.341 ns at the slow corner, and every bench run passes.
+Of the tests for R18 to R22, only the bench part of R19 has run so far: the
+``clear`` and ``link`` runs pass on the revision 2 RTL, and the ``clear`` run
+fails with each of four register faults planted (clear of STATUS lost, clear
+of SAMPLE_CYCLES lost, a clear that also writes its neighbour, a clear refused
+during a search).

@@ -126,8 +126,8 @@ Code Cause
 1    Unknown opcode
 2    Wrong length for the opcode
 3    Argument out of range (register address above 0x0A, chip position 6,400 or above)
-4    Busy: WRITE_REG of a search register, WRITE_CODE or START while a search runs
-5    Write to a read-only register
+4    Busy: WRITE_REG to 0x01 to 0x07, WRITE_CODE or START while a search runs
+5    Write to a read-only register: WRITE_REG to ID (0x00) or SAMPLE_COUNT (0x0A)
 6    START with an invalid configuration (see the register table)
 7    START too late: ``T`` is less than two samples ahead of SAMPLE_COUNT
 ==== ==================================================================================
@@ -135,21 +135,21 @@ Code Cause
 Registers
 ---------
 
-======= ================ ==== ====== ========= ====================================================
-Address Name             Bits Access Reset     Function
-======= ================ ==== ====== ========= ====================================================
-0x00    ID               32   RO     see below ``0x4353``, version ``0x01``, LANES in bits [7:0]
-0x01    SUBFRAME_CHIPS   13   RW     6400      Subframe period ``P`` in chips, 256 to 6400
-0x02    WINDOW_START     13   RW     0         First chip position ``ws`` of the search window
-0x03    WINDOW_CHIPS     13   RW     6400      Window length ``wl``, 128 or more, ``ws + wl <= P``
-0x04    DWELL            4    RW     4         Dwell subframes ``D``, 1 to 15
-0x05    LEAK             3    RW     3         Leak shift ``L``
-0x06    CARRIER_STEP     6    RW     0         Carrier phase step ``Delta`` per subframe, 2 pi / 64 units
-0x07    MARGIN           8    RW     8         Decision margin
-0x08    STATUS           32   RO     0         Search state and overflow count (see below)
-0x09    SAMPLE_CYCLES    8    RO     0         Largest number of core cycles spent on one sample
-0x0A    SAMPLE_COUNT     32   RO     0         Samples taken into the window since the last reset
-======= ================ ==== ====== ========= ====================================================
+======= ================ ==== ================== ========= ====================================================
+Address Name             Bits Access             Reset     Function
+======= ================ ==== ================== ========= ====================================================
+0x00    ID               32   read only          see below ``0x4353``, version ``0x02``, LANES in bits [7:0]
+0x01    SUBFRAME_CHIPS   13   read, write        6400      Subframe period ``P`` in chips, 256 to 6400
+0x02    WINDOW_START     13   read, write        0         First chip position ``ws`` of the search window
+0x03    WINDOW_CHIPS     13   read, write        6400      Window length ``wl``, 128 or more, ``ws + wl <= P``
+0x04    DWELL            4    read, write        4         Dwell subframes ``D``, 1 to 15
+0x05    LEAK             3    read, write        3         Leak shift ``L``
+0x06    CARRIER_STEP     6    read, write        0         Carrier phase step ``Delta`` per subframe, 2 pi / 64 units
+0x07    MARGIN           8    read, write        8         Decision margin
+0x08    STATUS           32   read, write clears 0         Search state and overflow count (see below)
+0x09    SAMPLE_CYCLES    8    read, write clears 0         Largest number of core cycles spent on one sample
+0x0A    SAMPLE_COUNT     32   read only          0         Samples taken into the window since the last reset
+======= ================ ==== ================== ========= ====================================================
 
 A write stores the low bits of the value that the register holds. The
 configuration is checked at START, and a START with ``P`` outside 256 to 6400,
@@ -158,9 +158,28 @@ Registers 0x01 to 0x07 can be written only while no search runs.
 
 STATUS holds bit 0 running, bits [2:1] the phase of the search (0 waiting for
 ``T``, 1 dwell, 2 capture, 3 confirmation and report), and bits [15:8] the
-number of sample FIFO overflows since the last core reset, held at 255. The
-other bits are zero. SAMPLE_CYCLES is ``4 * ceil(32 / LANES)`` once the first
-sample has been processed.
+number of sample FIFO overflows since the last core reset or STATUS clear, held
+at 255. The other bits are zero. SAMPLE_CYCLES is ``4 * ceil(32 / LANES)`` once
+a sample has been processed since the last core reset or SAMPLE_CYCLES clear.
+
+A WRITE_REG to STATUS or SAMPLE_CYCLES is a clear. It is accepted at any time,
+whether a search runs or not, and sends no response. The value written is
+ignored. A write to STATUS sets the overflow count to 0 and leaves the running
+bit and the phase as they are. A write to SAMPLE_CYCLES sets it to 0, and the
+next sample to be processed sets it again. Neither clear writes any other
+register or disturbs a running search. Writes to ID and SAMPLE_COUNT are
+refused with error 5.
+
+Revision 2
+~~~~~~~~~~
+
+The DSP software logs the overflow count and SAMPLE_CYCLES once per search and
+must then clear them. In revision 1 both registers were read only, and only a
+core reset cleared them, which also clears the configuration and the code
+table. Revision 2 makes a write to either register a clear, accepted even
+during a search, and raises the version field of ID from ``0x01`` to ``0x02``.
+Everything else is as in revision 1. Check the version field before you rely
+on the clears, because a revision 1 block refuses both writes with error 5.
 
 Sample numbers
 --------------
@@ -181,8 +200,37 @@ Command bin read against a bin read-modify-write
     value is always a whole bin from one of those two states.
 
 Configuration write during a search
-    Refused with error 4. The register keeps its value and the search goes on.
-    READ_REG is answered at any time.
+    A write to 0x01 to 0x07 is refused with error 4. The register keeps its
+    value and the search goes on. READ_REG is answered at any time, and the
+    clears of STATUS and SAMPLE_CYCLES are accepted at any time.
+
+STATUS clear against a sample FIFO overflow
+    The clear takes effect at one ``core_clk`` edge, called the clear's edge
+    here. It is the edge that ends the cycle after the edge on which the
+    WRITE_REG payload word is accepted (``cmd_valid`` and ``cmd_ready`` high).
+    An overflow that the count takes at the clear's edge is counted after the
+    clear, so the count reads 1 afterwards. One taken at an earlier edge is
+    cleared, and one taken at a later edge is counted from 0.
+
+    The count takes a dropped sample on the fourth or fifth ``core_clk`` edge
+    after the ``sample_clk`` edge that drops it, counting the first
+    ``core_clk`` edge after that ``sample_clk`` edge as the first. The drop
+    crosses into ``core_clk`` through a two-stage synchronizer, which may
+    take it one edge late, and an edge detector of two more flip-flops feeds
+    the counter. Relative to the clear's edge ``E``, a sample dropped before
+    ``core_clk`` edge ``E - 5`` is cleared and one dropped after edge ``E - 4``
+    is counted after the clear. A sample dropped between edges ``E - 5`` and
+    ``E - 4``, in the cycle that ends three edges before the payload word's
+    acceptance, may be counted before or after the clear.
+
+SAMPLE_CYCLES clear against a sample that finishes
+    SAMPLE_CYCLES is set at the edge that ends the last pass of a sample. A
+    sample that finishes at the clear's edge is counted after the clear, so
+    the register then holds ``4 * ceil(32 / LANES)`` and not 0. The end of a
+    pass is not seen at the ports. To read 0 after the clear, hold
+    ``smp_valid`` low until the FIFO has emptied before you send the clear,
+    which takes at most eight samples of ``4 * ceil(32 / LANES)`` core cycles
+    each, plus a few cycles for the pointer crossing.
 
 START while running
     Refused with error 4. The running search goes on.
@@ -206,9 +254,9 @@ Capture against confirmation on the candidate memory
 
 Sample FIFO overflow
     A sample that arrives while the eight-entry FIFO is full is dropped, and
-    the overflow count in STATUS goes up by one. A search that is running is
-    aborted with SEARCH_END status 3. With samples at the specified rate the
-    FIFO never fills.
+    the overflow count in STATUS goes up by one, to at most 255. A search that
+    is running is aborted with SEARCH_END status 3. With samples at the
+    specified rate the FIFO never fills.
 
 Abort during the report
     An ABORT, a sample reset or an overflow during confirmation takes effect

@@ -9,8 +9,9 @@ is one flat block, ``cleavers_cs``, clocked at 115.2 MHz, with eight 512x64
 single-port SRAMs, built in IHP SG13G2. The sky130 build of the same RTL is the
 reference and is synthesized only.
 
-The ports, registers and packets are given in the interface page. This page
-gives the search, its arithmetic to the bit, the units, and the physical plan.
+The ports, registers and packets are given in the interface page, at
+interface revision 2. This page gives the search, its arithmetic to the bit,
+the units, and the physical plan.
 
 Search
 ------
@@ -414,14 +415,21 @@ and compares every report word and bin. Its twelve runs:
 Run               Case         Checks
 ================= ============ =============================================================
 ``workload``      workload     Two searches back to back, ``FIGURE sample_cycles``
-``search``        normal       A normal search and every bin of its window
+``clear``         normal       A normal search and every bin of its window, started after a
+                               burst that overflows the FIFO. STATUS is cleared in the dwell,
+                               with samples paused and in confirmation, and SAMPLE_CYCLES with
+                               samples paused, then set again by the next sample. Both are
+                               cleared again while idle. All eleven registers are read before
+                               and after each clear, and writes to ID, SAMPLE_COUNT, MARGIN
+                               and SUBFRAME_CHIPS during the search are refused
 ``search``        random_1, 2  Random configurations; random_2 starts before slot 127 fills
 ``reset_core``    normal       Core reset alone, mid-traffic, at each offset of a transfer
 ``reset_sample``  normal       Sample reset alone, the same way, and during a search;
                                sample bursts that overflow the FIFO when idle, in the
                                dwell and in confirmation (SEARCH_END status 3)
 ``reset_both``    random_1     Both resets from random states and offsets
-``link``                       Malformed and unknown commands, back-pressure, busy
+``link``                       Malformed and unknown commands, refused writes to ID and
+                               SAMPLE_COUNT, clears accepted, back-pressure, busy
                                refusals, refused CARRIER_STEP writes right after an
                                accepted command, a core reset after each word of a packet
 ``binread``       normal       Bin reads that meet read-modify-writes
@@ -462,3 +470,12 @@ run passed every function check (bench, coverage, mutants, equivalence, the
 RTL-to-netlist comparison and the gate-level runs), and none of the layout
 runs' reports called for an RTL change. From here on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+
+Interface revision 2 is such a change, made for release 1.1 as a functional
+ECO on the release 1.0 layout. The DSP software clears the overflow count and
+SAMPLE_CYCLES once per search, and a core reset, the only clear in revision 1,
+would also clear the configuration and the code table. The change is confined
+to ``cmd_link`` (the decode of the two clears and the ID version),
+``search_ctrl`` (the overflow count) and ``corr_sched`` (SAMPLE_CYCLES), and the
+interface page gives its rules and the outcome of each clear against the event
+that sets its register.

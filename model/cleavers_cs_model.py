@@ -372,6 +372,239 @@ def run_search(samples, codes, config, T, progress=None):
     return detail["words"], detail["dwell_bins"]
 
 
+# Command interface
+
+INTERFACE_VERSION = 0x02
+
+OP_WRITE_REG = 0x01
+OP_READ_REG = 0x02
+OP_WRITE_CODE = 0x03
+OP_READ_BIN = 0x04
+OP_START = 0x05
+OP_ABORT = 0x06
+OP_READ_STATUS = 0x07
+
+REPORT_REG_DATA = 0x81
+REPORT_BIN_DATA = 0x82
+REPORT_STATUS = 0x83
+REPORT_SEARCH_END = 0x91
+REPORT_ERROR = 0xE0
+
+ERROR_OPCODE = 1
+ERROR_LENGTH = 2
+ERROR_RANGE = 3
+ERROR_BUSY = 4
+ERROR_READ_ONLY = 5
+ERROR_CONFIG = 6
+ERROR_LATE = 7
+
+END_COMPLETED = 0
+END_ABORT_COMMAND = 1
+END_SAMPLE_RESET = 2
+END_OVERFLOW = 3
+
+REG_ID = 0x00
+REG_STATUS = 0x08
+REG_SAMPLE_CYCLES = 0x09
+REG_SAMPLE_COUNT = 0x0A
+REG_LAST = 0x0A
+
+PAYLOAD_LENGTH = {OP_WRITE_REG: 1, OP_READ_REG: 0, OP_WRITE_CODE: 2, OP_READ_BIN: 0,
+                  OP_START: 1, OP_ABORT: 0, OP_READ_STATUS: 0}
+
+# Configuration registers: address, configuration key, width, reset value
+CONFIG_REGISTERS = ((0x01, "P", 13, 6400), (0x02, "ws", 13, 0), (0x03, "wl", 13, 6400),
+                    (0x04, "D", 4, 4), (0x05, "L", 3, 3), (0x06, "Delta", 6, 0),
+                    (0x07, "margin", 8, 8))
+
+OVERFLOW_LIMIT = 255
+
+
+def header(kind, length, argument):
+    return ((kind & 0xFF) << 24) | ((length & 0xFF) << 16) | (argument & 0xFFFF)
+
+
+class Core:
+    """Registers, commands and search state of the block at the packet level.
+
+    command() takes one packet and returns its response words. Search reports
+    (SEARCH_END of an aborted or finished search) collect in search_reports.
+    Sample events are take_sample() and drop_sample(). An event that falls in
+    the cycle of a STATUS or SAMPLE_CYCLES clear is given to command() as
+    overflow=True or sample_done=True and is counted after the clear.
+    """
+
+    def __init__(self, lanes=3):
+        if not 3 <= lanes <= 5:
+            raise ValueError("LANES %d outside 3 to 5" % lanes)
+        self.lanes = lanes
+        self.reset()
+
+    def reset(self):
+        """Core reset: configuration, code table, search and counters."""
+        self.registers = {address: value for address, _, _, value in CONFIG_REGISTERS}
+        self.codes = [0] * CODES
+        self.bins = {}
+        self.search_reports = []
+        self.running = False
+        self.phase = 0
+        self.first_sample = 0
+        self.search_samples = 0
+        self.candidates_sent = 0
+        self.overflow_count = 0
+        self.sample_cycles = 0
+        self.sample_count = 0
+
+    # Register values
+
+    def config(self):
+        return {key: self.registers[address] for address, key, _, _ in CONFIG_REGISTERS}
+
+    def id_value(self):
+        return 0x43530000 | (INTERFACE_VERSION << 8) | self.lanes
+
+    def status_value(self):
+        return (self.overflow_count << 8) | (self.phase << 1) | int(self.running)
+
+    def cycles_per_sample(self):
+        return 4 * ((CODES + self.lanes - 1) // self.lanes)
+
+    def read(self, address):
+        if address == REG_ID:
+            return self.id_value()
+        if address == REG_STATUS:
+            return self.status_value()
+        if address == REG_SAMPLE_CYCLES:
+            return self.sample_cycles
+        if address == REG_SAMPLE_COUNT:
+            return self.sample_count
+        return self.registers[address]
+
+    # Sample events
+
+    def sample_done(self):
+        self.sample_cycles = self.cycles_per_sample()
+
+    def take_sample(self):
+        """One sample taken into the window and processed."""
+        number = self.sample_count
+        self.sample_count = (self.sample_count + 1) & 0xFFFFFFFF
+        self.sample_done()
+        if not self.running or self.phase == 3:
+            return
+        if self.phase == 0 and number != self.first_sample:
+            return
+
+        # Follow the phases by the search's own sample count
+        self.search_samples += 1
+        config = self.config()
+        subframe = 2 * config["P"]
+        if self.search_samples <= config["D"] * subframe:
+            self.phase = 1
+        elif self.search_samples <= (config["D"] + CAPTURE_SUBFRAMES) * subframe:
+            self.phase = 2
+        else:
+            self.phase = 3
+
+    def drop_sample(self):
+        """One sample dropped by a full FIFO."""
+        self.overflow_count = min(self.overflow_count + 1, OVERFLOW_LIMIT)
+        if self.running:
+            self.end_search(END_OVERFLOW)
+
+    def sample_reset(self):
+        self.sample_count = 0
+        if self.running:
+            self.end_search(END_SAMPLE_RESET)
+
+    def end_search(self, status, candidates=None):
+        """SEARCH_END of the running search, by default with the candidates sent so far."""
+        sent = self.candidates_sent if candidates is None else candidates
+        self.search_reports += [header(REPORT_SEARCH_END, 2, status), self.first_sample, sent]
+        self.running = False
+        self.phase = 0
+
+    # Commands
+
+    def refusal(self, words):
+        opcode, length, argument = words[0] >> 24, (words[0] >> 16) & 0xFF, words[0] & 0xFFFF
+        if opcode not in PAYLOAD_LENGTH:
+            return ERROR_OPCODE
+        if length != PAYLOAD_LENGTH[opcode]:
+            return ERROR_LENGTH
+        if opcode in (OP_WRITE_REG, OP_READ_REG) and argument > REG_LAST:
+            return ERROR_RANGE
+        if (opcode == OP_WRITE_CODE and argument >= CODES) or (opcode == OP_READ_BIN and argument >= 6400):
+            return ERROR_RANGE
+        if opcode == OP_WRITE_REG and argument in (REG_ID, REG_SAMPLE_COUNT):
+            return ERROR_READ_ONLY
+
+        # STATUS and SAMPLE_CYCLES take their clear at any time
+        clear = opcode == OP_WRITE_REG and argument in (REG_STATUS, REG_SAMPLE_CYCLES)
+        if self.running and not clear and opcode in (OP_WRITE_REG, OP_WRITE_CODE, OP_START):
+            return ERROR_BUSY
+        if opcode == OP_START:
+            try:
+                check_config(self.config())
+            except ValueError:
+                return ERROR_CONFIG
+            lead = (words[1] - self.sample_count) & 0xFFFFFFFF
+            if lead < 2 or lead >= 1 << 31:
+                return ERROR_LATE
+        return 0
+
+    def command(self, words, overflow=False, sample_done=False):
+        """Run one command packet and return its response words.
+
+        A READ_BIN of a position that no search has written answers None as
+        its bin word, because the memory holds an undefined value there.
+        """
+        words = [word & 0xFFFFFFFF for word in words]
+        length = (words[0] >> 16) & 0xFF
+        if len(words) != length + 1:
+            raise ValueError("header %08x announces %d payload words, %d given"
+                             % (words[0], length, len(words) - 1))
+        opcode, argument = words[0] >> 24, words[0] & 0xFFFF
+        response = []
+
+        code = self.refusal(words)
+        if code:
+            response = [header(REPORT_ERROR, 1, code), words[0]]
+        elif opcode == OP_WRITE_REG:
+            if argument == REG_STATUS:
+                self.overflow_count = 0
+            elif argument == REG_SAMPLE_CYCLES:
+                self.sample_cycles = 0
+            else:
+                width = CONFIG_REGISTERS[argument - 1][2]
+                self.registers[argument] = words[1] & ((1 << width) - 1)
+        elif opcode == OP_READ_REG:
+            response = [header(REPORT_REG_DATA, 1, argument), self.read(argument)]
+        elif opcode == OP_WRITE_CODE:
+            self.codes[argument] = words[1] | (words[2] << 32)
+        elif opcode == OP_READ_BIN:
+            response = [header(REPORT_BIN_DATA, 1, argument), self.bins.get(argument)]
+        elif opcode == OP_START:
+            self.running = True
+            self.phase = 0
+            self.first_sample = words[1]
+            self.search_samples = 0
+            self.candidates_sent = 0
+        elif opcode == OP_ABORT:
+            if self.running:
+                self.end_search(END_ABORT_COMMAND)
+        elif opcode == OP_READ_STATUS:
+            response = [header(REPORT_STATUS, 3, 0), self.status_value(), self.sample_cycles,
+                        self.sample_count]
+
+        # Count events of the command's last cycle after its clear
+        if overflow:
+            self.drop_sample()
+        if sample_done:
+            self.sample_done()
+        return response
+
+
 # Self-test
 
 def noise_free_cell(length, T, P, position, alignment, code, kind, start, amplitude=3):
@@ -406,6 +639,100 @@ def selftest_codes():
         state ^= (state << 17) & 0xFFFFFFFFFFFFFFFF
         codes.append(state)
     return codes
+
+
+def selftest_interface(check, bad):
+    print("selftest: command interface, revision %d, three lanes" % INTERFACE_VERSION)
+    core = Core(lanes=3)
+
+    def write(address, value, **event):
+        return core.command([header(OP_WRITE_REG, 1, address), value], **event)
+
+    def registers():
+        return [core.command([header(OP_READ_REG, 0, a)])[1] for a in range(REG_LAST + 1)]
+
+    def error(code, first):
+        return [header(REPORT_ERROR, 1, code), first]
+
+    # Check ID and reset values
+    check("ID 0x43530203", registers()[0] == 0x43530203, "got %08x" % registers()[0])
+    check("reset values 0x01 to 0x0A",
+          registers()[1:] == [6400, 0, 6400, 4, 3, 0, 8, 0, 0, 0], "got %s" % registers()[1:])
+    check("write mask of MARGIN", write(0x07, 0x12345) == [] and core.read(0x07) == 0x45)
+    write(0x07, 8)
+
+    # Refuse ID and SAMPLE_COUNT writes, and addresses above 0x0A
+    before = registers()
+    check("write to ID refused with error 5", write(0x00, 1) == error(5, 0x01010000))
+    check("write to SAMPLE_COUNT refused with error 5", write(0x0A, 1) == error(5, 0x0101000A))
+    check("write to 0x0B refused with error 3", write(0x0B, 1) == error(3, 0x0101000B))
+    check("refused writes change nothing", registers() == before)
+
+    # Clear the overflow count
+    for _ in range(3):
+        core.drop_sample()
+    core.take_sample()
+    before = registers()
+    check("three overflows in STATUS", before[REG_STATUS] == 0x0300, "got %08x" % before[REG_STATUS])
+    cleared = write(0x07 if bad else REG_STATUS, 0xFFFFFFFF)
+    after = registers()
+    check("STATUS clear, no response", cleared == [], "got %s" % cleared)
+    check("STATUS clear, count 0", after[REG_STATUS] == 0, "got %08x" % after[REG_STATUS])
+    check("STATUS clear, other registers unchanged",
+          after[:REG_STATUS] + after[REG_STATUS + 1:] == before[:REG_STATUS] + before[REG_STATUS + 1:],
+          "got %s" % after)
+
+    # Clear SAMPLE_CYCLES, and set it by the next sample
+    reference = after
+    check("SAMPLE_CYCLES 44 after a sample", after[REG_SAMPLE_CYCLES] == 44)
+    check("SAMPLE_CYCLES clear, no response", write(REG_SAMPLE_CYCLES, 0xFFFFFFFF) == [])
+    after = registers()
+    check("SAMPLE_CYCLES clear, value 0", after[REG_SAMPLE_CYCLES] == 0)
+    check("SAMPLE_CYCLES clear, other registers unchanged",
+          after[:REG_SAMPLE_CYCLES] + after[REG_SAMPLE_CYCLES + 1:]
+          == reference[:REG_SAMPLE_CYCLES] + reference[REG_SAMPLE_CYCLES + 1:], "got %s" % after)
+    core.take_sample()
+    check("SAMPLE_CYCLES set again by the next sample", core.read(REG_SAMPLE_CYCLES) == 44)
+
+    # Meet a clear with its event in one cycle
+    write(REG_STATUS, 0, overflow=True)
+    check("overflow in the clear's cycle counted after it", core.read(REG_STATUS) == 0x0100,
+          "got %08x" % core.read(REG_STATUS))
+    write(REG_SAMPLE_CYCLES, 0, sample_done=True)
+    check("sample in the clear's cycle counted after it", core.read(REG_SAMPLE_CYCLES) == 44)
+
+    # Clear during a search, refuse configuration writes
+    for address, value in ((1, 256), (2, 0), (3, 128), (4, 1)):
+        write(address, value)
+    start = [header(OP_START, 1, 0), core.sample_count + 10]
+    check("START accepted", core.command(start) == [] and core.running)
+    check("second START refused with error 4", core.command(start) == error(4, 0x05010000))
+    while core.phase == 0:
+        core.take_sample()
+    check("search in the dwell", core.read(REG_STATUS) & 0x7 == 0x3, "got %08x" % core.read(REG_STATUS))
+    before = registers()
+    check("STATUS clear during a search, no response", write(REG_STATUS, 0x5A) == [])
+    check("SAMPLE_CYCLES clear during a search, no response", write(REG_SAMPLE_CYCLES, 0x5A) == [])
+    after = registers()
+    check("clears during a search", (after[REG_STATUS], after[REG_SAMPLE_CYCLES]) == (0x0003, 0),
+          "got %08x %d" % (after[REG_STATUS], after[REG_SAMPLE_CYCLES]))
+    check("clears during a search leave 0x00 to 0x07", after[:REG_STATUS] == before[:REG_STATUS])
+    check("MARGIN write during a search refused with error 4", write(0x07, 1) == error(4, 0x01010007))
+    check("ID write during a search refused with error 5", write(0x00, 1) == error(5, 0x01010000))
+    check("SAMPLE_COUNT write during a search refused with error 5", write(0x0A, 1) == error(5, 0x0101000A))
+
+    # End the search by an overflow
+    core.drop_sample()
+    check("overflow ends the search with status 3",
+          core.search_reports == [0x91020003, start[1], 0] and not core.running, "got %s" % core.search_reports)
+    for _ in range(300):
+        core.drop_sample()
+    check("overflow count held at 255", core.read(REG_STATUS) == 0xFF00)
+    write(REG_STATUS, 0)
+    check("STATUS clear from 255", core.read(REG_STATUS) == 0)
+    status = core.command([header(OP_READ_STATUS, 0, 0)])
+    check("READ_STATUS words, no sample since the clear", status == [0x83030000, 0, 0, core.sample_count],
+          "got %s" % ["%08x" % word for word in status])
 
 
 def selftest(bad=False):
@@ -503,6 +830,8 @@ def selftest(bad=False):
     check("rank 0 S1 shift %d, decided, cost 0" % shift,
           (top["kind"], top["shift"], top["best_cost"], top["decided"]) == (kind, shift, 0, True),
           "got kind %d shift %d cost %d" % (top["kind"], top["shift"], top["best_cost"]))
+
+    selftest_interface(check, bad)
 
     if failures:
         print("SELFTEST FAIL (%d checks): %s" % (len(failures), ", ".join(failures)))
