@@ -107,7 +107,7 @@ ci:
 	$(SIGNOFF) run signoff/cleavers_cs.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_bench -j 8
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place
 	$(SIGNOFF) run signoff/cleavers_cs.toml --early $(FLOW_BUILD)/3_place.odb -j $(FLOW_THREADS)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan check-floorplan-bad
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan check-floorplan-bad unit-clear unit-clear-bad
 
 flow-clean:
 	rm -rf $(FLOW_BUILD) build/synth_ihp build/synth_sky130

@@ -327,10 +327,13 @@ module cmd_link #(
 
   // Clears of STATUS and SAMPLE_CYCLES: high in the execute cycle of an
   // accepted WRITE_REG to 0x08 or 0x09, so that the register is cleared at the
-  // core_clk edge that ends the cycle after the payload word's acceptance
-  assign status_clear = (state == ST_EXECUTE) && (command_error == ERR_NONE)
+  // core_clk edge that ends the cycle after the payload word's acceptance.
+  // They test error_code, which equals command_error for any opcode but
+  // START, so that the first-sample subtractor stays out of their long paths
+  // to search_ctrl and corr_sched.
+  assign status_clear = (state == ST_EXECUTE) && (error_code == ERR_NONE)
                       && (opcode == OP_WRITE_REG) && (argument == 16'h0008);
-  assign cycles_clear = (state == ST_EXECUTE) && (command_error == ERR_NONE)
+  assign cycles_clear = (state == ST_EXECUTE) && (error_code == ERR_NONE)
                       && (opcode == OP_WRITE_REG) && (argument == 16'h0009);
 
 endmodule

@@ -1,9 +1,6 @@
 # Checks on the final netlist, database and GDS
 
-FINAL_V     ?= build/cleavers_cs/6_final.v
-FINAL_ODB   ?= build/cleavers_cs/6_final.odb
-FINAL_GDS   ?= build/cleavers_cs/6_final.gds
-SCAN_CHAINS ?= build/cleavers_cs/reports/scan_chains.rpt
+SCAN_CHAINS ?= $(START_BUILD)/reports/scan_chains.rpt
 CHECK_BUILD ?= build/checks
 CHECK_BAD   := $(CHECK_BUILD)/bad
 OPENROAD    ?= openroad

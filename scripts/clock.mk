@@ -1,7 +1,7 @@
 # Clock insertion delay of the final database
 
 CLOCK_BUILD   ?= build/checks/clock_report
-CLOCK_DB      ?= build/cleavers_cs/6_final.odb
+CLOCK_DB      ?= $(FINAL_ODB)
 CLOCK_SPEF    ?= build/handoff/spef/cleavers_cs_%.spef
 CLOCK_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_SPEFS    = $(foreach corner,$(CLOCK_CORNERS),$(subst %,$(corner),$(CLOCK_SPEF)))
