@@ -13,8 +13,10 @@ side. The ports, registers and packets are given in the interface page, and
 the search and the physical plan in the specification.
 
 You build the block into the chip from the views that ``make handoff``
-writes. The figures on this page come from three runs, named in the tables as
-follows.
+writes. Apart from the release 1.1 section below, the figures on this page
+come from three runs on the release 1.0 database, named in the tables as
+follows. The release 1.1 run record gives the same figures for the 1.1
+database.
 
 ============ ===================================================================
 Run          Command and database
@@ -30,6 +32,42 @@ Clock report ``make clock-report`` on the same database, with the hand-off
 Release 1.0 (commit ``071bc56``), built from a clean checkout, gave the same
 final database and the same figures, and its release run of the sign-off
 command passed.
+
+Release 1.1
+-----------
+
+Release 1.1 carries interface revision 2, in which a WRITE_REG to STATUS or
+SAMPLE_CYCLES clears that register at any time, and the ID register reads
+version ``0x02``. The interface page gives the rules. The change was made as
+a functional ECO on the release 1.0 layout, so the block keeps its outline,
+ports, pins, placement and clock tree, and you can drop the new views into a
+floorplan built for release 1.0.
+
+=============================== ===============================================
+View or property                Release 1.1 against release 1.0
+=============================== ===============================================
+Outline, ports, pin positions   The same (sign-off ``frozen`` check)
+Placement of the 1.0 cells      The same; 204 cells that the change left dead
+                                are removed
+Clock tree                      The same cells, places and sinks (sign-off
+                                ``frozen`` check). The router moved the wires
+                                of some clock nets next to the patch, which
+                                ``make clock-wiring`` lists (release record)
+Netlist, GDS, SPEF, Liberty     New, from the release 1.1 database
+LEF abstract                    Rewritten from the 1.1 database, with the same
+                                size, pins and obstructions
+ID register                     Version field ``0x02``
+Spare cells                     76 clusters of 12 cells in the base layers,
+                                listed on the spare cell page
+=============================== ===============================================
+
+The spare cells are there so that a later fix can be made in metal alone.
+Each cluster holds two-input NAND and NOR gates, two inverters, a
+multiplexer, an AND-OR gate, a buffer, a delay cell and two scan flip-flops,
+with their inputs tied low (the flip-flops' resets high) and their outputs
+open. The clusters lie on a grid of about 200 um over the whole L, the bank
+channels and the centre column included. The spare cell page, which is
+generated from the final database, gives each cell's position.
 
 Outline and pins
 ----------------

@@ -20,11 +20,14 @@ FINAL_V        := $(FINAL).v
 FINAL_DEF      := $(FINAL).def
 FINAL_SPEF     := $(FINAL).spef
 
-.PHONY: start start-check start-check-bad patch eco-timing eco-final frozen-table frozen-table-check frozen-table-check-bad
+.PHONY: start start-check start-check-bad patch eco-final frozen-table frozen-table-check frozen-table-check-bad
 
 # Release 1.0 rebuilt from its commit in a folder of its own
+# The router's result depends on its thread count, and the committed hash is
+# that of a build on 8 threads, so the release is always built on 8.
+RELEASE_THREADS := 8
 start:
-	scripts/release_start.sh $(RELEASE_COMMIT) $(RELEASE_DIR) $(FLOW_THREADS)
+	scripts/release_start.sh $(RELEASE_COMMIT) $(RELEASE_DIR) $(RELEASE_THREADS)
 
 # The rebuilt database must be the released one
 start-check: start
@@ -61,22 +64,16 @@ $(ECO_BUILD)/7_1_patch.odb: $(ECO_STAMPS)/7_1_patch.sha
 	@grep -h "^flow: \|^eco: \|^spare: " $(ECO_LOGS)/7_1_patch.log || true
 patch: $(ECO_BUILD)/7_1_patch.odb
 
-# Hold and antennas on every mode and corner, as the release's ECO stage
-$(ECO_STAMPS)/7_2_eco.sha: $(ECO_BUILD)/7_1_patch.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $(ECO_BUILD)/7_1_patch.odb $(BLOCK_DIR)/eco.tcl $(FLOW_COMMON)
-$(ECO_BUILD)/7_2_eco.odb: $(ECO_STAMPS)/7_2_eco.sha
-	@echo "flow: timing ECO on the patched database, log in $(ECO_LOGS)/7_2_eco.log"
-	@FLOW_BUILD=$(ECO_BUILD) ECO_INPUT=7_1_patch ECO_OUTPUT=7_2_eco ECO_PREFIX=eco2_ \
-	  $(RUN_OPENROAD) $(BLOCK_DIR)/eco.tcl > $(ECO_LOGS)/7_2_eco.log 2>&1 || { tail -40 $(ECO_LOGS)/7_2_eco.log; exit 1; }
-	@grep -h "^flow: \|^eco: " $(ECO_LOGS)/7_2_eco.log || true
-eco-timing: $(ECO_BUILD)/7_2_eco.odb
-
 # Final database, netlist, DEF, SPEF and GDS of release 1.1
-$(ECO_STAMPS)/final.sha: $(ECO_BUILD)/7_2_eco.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $(ECO_BUILD)/7_2_eco.odb $(BLOCK_DIR)/finish.tcl $(FLOW_DIR)/def2gds.py $(FLOW_COMMON)
+# No delay-cell round follows the patch. On the patched database every hold
+# slack at every corner was positive (+18 ps at the fast corner in a trial),
+# and the release 1.0 ECO stage's round for endpoints under 20 ps routed
+# there with faults that it did not clear.
+$(ECO_STAMPS)/final.sha: $(ECO_BUILD)/7_1_patch.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $@ $(ECO_BUILD)/7_1_patch.odb $(BLOCK_DIR)/finish.tcl $(FLOW_DIR)/def2gds.py $(FLOW_COMMON)
 $(FINAL_ODB): $(ECO_STAMPS)/final.sha
 	@echo "flow: final views of release 1.1, log in $(ECO_LOGS)/final.log"
-	@FLOW_BUILD=$(ECO_BUILD) FINISH_INPUT=7_2_eco FINISH_OUTPUT=$(FINAL_NAME) \
+	@FLOW_BUILD=$(ECO_BUILD) FINISH_INPUT=7_1_patch FINISH_OUTPUT=$(FINAL_NAME) \
 	  $(RUN_OPENROAD) $(BLOCK_DIR)/finish.tcl > $(ECO_LOGS)/final.log 2>&1 || { tail -40 $(ECO_LOGS)/final.log; exit 1; }
 	@grep -h "^flow: \|^check: " $(ECO_LOGS)/final.log || true
 eco-final: $(FINAL_ODB)

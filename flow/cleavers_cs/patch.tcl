@@ -258,6 +258,47 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   puts "flow: strengthening pass $pass changed $changes patch gates"
   if {!$changes} break
 }
+# Split every patch net that drives more than eight inputs
+# The Liberty fanout limit is 8, and the synthesized buffers of the patch and
+# the released drivers that gained patch loads went past it. The patch's own
+# loads move first to a buf_4 placed among them, then released loads.
+set patch_cells [dict create]
+foreach inst $added { dict set patch_cells $inst 1 }
+set split 0
+foreach net $touched {
+  if {[catch { $net getSigType } type] || $type ne "SIGNAL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lappend loads $iterm
+  }
+  set excess [expr {[llength $loads] + [llength [$net getBTerms]] - 8}]
+  if {$excess <= 0} continue
+  set ordered [concat [lmap iterm $loads { expr {[dict exists $patch_cells [$iterm getInst]] ? $iterm : [continue]} }] \
+    [lmap iterm $loads { expr {[dict exists $patch_cells [$iterm getInst]] ? [continue] : $iterm} }]]
+  set moved [lrange $ordered 0 $excess]
+  set driven [odb::dbNet_create $block ${prefix}split_net_$split]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${prefix}split_$split]
+  set xs {}
+  set ys {}
+  foreach iterm $moved {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  lappend touched $driven
+  incr split
+}
+puts "flow: $split patch nets split for fanout"
 report_checks -path_delay max -group_path_count 3 -format end
 puts "flow: [llength $added] cells in the patch after strengthening"
 

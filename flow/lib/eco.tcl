@@ -11,7 +11,9 @@ proc begin_edit {} {
 }
 
 # Legalize the cells whose names match a pattern around the locked rest, then
-# reroute the touched nets with the clock wiring held
+# reroute the touched nets
+# The router may also move neighbouring wires, clock wires among them, and
+# make clock-wiring compares every clock net with the start database.
 proc end_edit {touched pattern report} {
   set block [ord::get_db_block]
   set fixed {}
@@ -37,9 +39,7 @@ proc end_edit {touched pattern report} {
   global_route -end_incremental -allow_congestion
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  set held [hold_clock_nets]
   detailed_route -output_drc $report -verbose 1
-  release_clock_nets $held
   set unrouted [llength [lmap net $touched { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
   puts "eco: [llength $touched] nets rerouted, $unrouted of them without a wire"
 }
