@@ -121,8 +121,15 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   # timer's tags, as exceptions split one clock edge into several.
   set handle [open $out/$corner.tsv w]
   set counted {}
+  set spares 0
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
+
+    # Leave out the spare flip-flops, whose clock pins are tied low
+    if {[regexp {^spare_\d+_flop_[a-z]+/CLK$} $name]} {
+      incr spares
+      continue
+    }
     set vertex [lindex [$pin vertices] 0]
     set active ""
     set edges [$vertex out_edge_iterator]
@@ -164,6 +171,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     dict incr counted "$clock $kind"
   }
   close $handle
+  puts "clock_report: $corner: $spares spare flip-flops left out"
 
   foreach name $clocks {
     set registers [expr {[dict exists $counted "$name register"] ? [dict get $counted "$name register"] : 0}]

@@ -16,6 +16,7 @@ for {set index 0} {$index < [$vertices size]} {incr index} {
 puts $out "die $points"
 
 # Write each instance under its unit
+set clusters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller]} continue
@@ -31,6 +32,27 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   puts $out "$unit [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+
+  # Mark the patch cells and collect the spare clusters
+  # A cell is a pixel or two at the picture's scale, so each patch cell gets
+  # an 8 um mark and each spare cluster a frame around its cells.
+  if {[string match eco2_* $name]} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    puts $out "eco_mark [expr {$x - 4000}] [expr {$y - 4000}] [expr {$x + 4000}] [expr {$y + 4000}]"
+  } elseif {[regexp {^spare_(\d+)_} $name -> cluster]} {
+    if {[dict exists $clusters $cluster]} {
+      lassign [dict get $clusters $cluster] x1 y1 x2 y2
+      dict set clusters $cluster [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    } else {
+      dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+dict for {cluster box} $clusters {
+  lassign $box x1 y1 x2 y2
+  puts $out "spare_mark [expr {$x1 - 8000}] [expr {$y1 - 8000}] [expr {$x2 + 8000}] [expr {$y2 + 8000}]"
 }
 
 # Write the signal pins

@@ -11,7 +11,7 @@ colors = {
     "g_lane.u_corr_lane": 0x0000ff, "u_code_table": 0x00c0ff, "u_smp_window": 0x8000ff,
     "u_smp_fifo": 0xff0080, "u_corr_sched": 0x004080, "u_confirm": 0xc00000,
     "u_cmd_link": 0x008080, "u_rpt_link": 0x00ffc0, "u_search_ctrl": 0x808000,
-    "u_cand_capture": 0xffff00,
+    "u_cand_capture": 0xffff00, "eco_mark": 0xff0000, "spare_mark": 0x000000,
 }
 
 # Draw the shapes, one layer per unit
@@ -44,7 +44,7 @@ for name, index in layers.items():
     node.fill_color = colors.get(name, 0x404040)
     node.frame_color = node.fill_color
     node.dither_pattern = 0
-    if name == "die":
+    if name in ("die", "spare_mark"):
         node.fill_color = 0xffffff
         node.frame_color = 0x000000
         node.dither_pattern = 1

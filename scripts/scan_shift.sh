@@ -49,8 +49,12 @@ done
 (( ${#seen[@]} == 8 )) || fail "$chains lists ${#seen[@]} chains, not 8"
 
 # Check that every scan flop of the netlist sits in a listed chain
-flops=$(grep -cE '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" || true)
-(( flops == total )) || fail "the netlist has $flops scan flops, the chains hold $total"
+# Spare flip-flops wait off the chains with their inputs tied, for a later
+# metal-only fix, and are counted apart.
+flops=$(grep -E '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" | grep -cvE '^ *sg13g2_sdf[a-z0-9_]* \\?spare_[0-9]+_flop_[a-z]+ ' || true)
+spares=$(grep -cE '^ *sg13g2_sdf[a-z0-9_]* \\?spare_[0-9]+_flop_[a-z]+ ' "$netlist" || true)
+(( flops == total )) || fail "the netlist has $flops scan flops besides $spares spares, the chains hold $total"
+echo "scan_shift: $flops scan flops in the chains, $spares spare flops off them"
 
 # Model the cells from the kit's Liberty
 echo "scan_shift: cell models from $liberty"
