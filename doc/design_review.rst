@@ -236,8 +236,15 @@ setup and hold at every corner in both modes on it. For R9, the report-stream
 comparison gave the model's 331 words on the sky130 reference netlist and on
 that run's routed IHP netlist. For R17, sign-off's setup slack on that
 routed database is +0.341 ns at the slow corner, and every bench run passes.
-Of the tests for R18 to R22, only the bench part of R19 has run so far: the
-``clear`` and ``link`` runs pass on the revision 2 RTL, and the ``clear`` run
-fails with each of four register faults planted (clear of STATUS lost, clear
-of SAMPLE_CYCLES lost, a clear that also writes its neighbour, a clear refused
-during a search).
+The tests for R18 to R22 ran in ``make signoff`` on a clean checkout of
+release 1.1 (``264db64``). R18: the unit check passed its 61 checks and
+failed on each swapped priority. R19: the bench passed 16 of 16 items, the
+six fault entries were each caught, the report-stream comparison gave the
+model's 345 words with both clears read back, and tying ``status_clear`` low
+made it fail. R20: ``antenna``, ``routing`` and ``lvs`` passed and the
+stricter antenna deck reported 0 markers on the ECO's GDS. R21: the setup and
+hold of touched and untouched endpoints are in the release record, and
+``make clock-wiring`` failed, because the router moved the wiring of 12 of
+the 1,826 clock nets; this row is not met. R22: the start database matched
+the committed hash, and ``start-check-bad`` failed on a wrong hash and a
+missing commit.

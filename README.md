@@ -10,53 +10,63 @@ correlation and the DwPTS phase quadruple. It is one flat block,
 L-shaped outline. The sky130 build of the same RTL is the synthesized
 reference.
 
-![Routed layout](runs/layout_final.png)
+![Routed layout of release 1.1](runs/layout_final.png)
 
-**Release 1.0 is commit `071bc56`.** On a clean checkout of it, with an
-empty build folder, `make signoff` (59 minutes on 8 threads), `make handoff`
-and `signoff run signoff/cleavers_cs.toml --release` all passed, the last
-with `SIGNOFF PASS cleavers_cs: 30 passed; not applicable: frozen, rebuilt,
-levels, faults` (`runs/07_release.rst`). Its figures are those below.
+**Release 1.1 is commit `264db64`.** It carries interface revision 2, in
+which a WRITE_REG to STATUS or SAMPLE_CYCLES clears that register at any
+time, with a search running or not, and the ID register reads version
+`0x02`. The change was made as a functional ECO on the release 1.0 layout:
+the outline, ports, pins, placement of every 1.0 cell and the clock tree's
+cells are kept, 277 patch cells replace 204 cells that the change left dead,
+and 912 spare cells in 76 clusters make later fixes possible in metal alone
+(`doc/spare_cells.rst`). On a clean checkout of `264db64`, with an empty
+build folder, `make signoff` (71 minutes on 8 threads, 27 of them rebuilding release 1.0
+and 7 in the ECO) ended `SIGNOFF PASS cleavers_cs: 30 passed`, with goals 2
+of 2 and the `frozen` and `faults` checks judged, `make handoff` read back
+every view, and `signoff run signoff/cleavers_cs.toml --release` ended
+`SIGNOFF PASS cleavers_cs: 31 passed; not applicable: lock, rebuilt,
+levels`. Three own checks failed in that run (see Open items). The record is `runs/08_release_1_1.rst`.
+The picture above is the release 1.1 database (`make picture-final`), with
+the memories in grey, the patch cells as red marks and the spare clusters
+framed.
 
-SIGNOFF PASS. `make signoff` on commit `6bbd7e1` (RTL of
-`0d9ffda`, frozen) built the design to GDS and ran `signoff run
-signoff/cleavers_cs.toml` in both modes, `func` and `shift`, at every corner:
-`SIGNOFF PASS cleavers_cs: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`, with goals 2 of 2. The project's own checks passed
-after it, and each failed on its planted fault. The record is
-`runs/06_closure.rst`, with the tool's lines in `runs/06_signoff.txt` and its
-figures in `runs/signoff.csv`. The design is flat, so its flat timing is the
-level's own timing. `make handoff` writes the views that the chip team
-receives, and the integration notes (`doc/integration.rst`) say how to use
-them. The picture above is the final database (`make picture-final`), with
-the memories in grey.
+One requirement of the ECO is not met: the router moved the wiring of 12 of
+the 1,826 clock nets next to the patch, and `make clock-wiring` fails on
+them (see Open items).
+
+**Release 1.0 is commit `071bc56`**, and it stays buildable: `make start`
+unpacks that commit into `build/release_1_0` and runs its own flow there
+(about 31 minutes on 8 threads), and `make start-check` compares the final
+database with the SHA-256 in `signoff/release_1_0.sha256`. A checkout of
+`071bc56` with `make signoff` rebuilds and signs off release 1.0 itself
+(`runs/07_release.rst`).
 
 ## Targets and results
 
-Figures are from the run named, on the commit given (see `runs/`). "Sign-off"
-is the `make signoff` run on `6bbd7e1`, and "flow" is the flow's own report
-in that run. The release run of `071bc56` gave the same figures and the same
-final database.
+Figures are from the run named (see `runs/`). "Sign-off" is `make signoff`
+on a clean checkout of release 1.1, commit `264db64`
+(`runs/08_release_1_1.rst`); the release 1.0 figures are in
+`runs/07_release.rst`.
 
-| Target | Specification | Result | Run, commit |
+| Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | setup +0.341 ns (slow corner, `func`), hold +0.019 ns (fast corner); flow: placed 0.000 ns, global route -0.059 ns, routed -0.054 ns on global-route parasitics | sign-off, `6bbd7e1` |
-| Sample clock | 20.48 MHz, asynchronous | crossings 6 of 6 with the four listed crossings; sdc, constrained and exceptions pass in both modes | sign-off, `6bbd7e1` |
-| Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles` goal) | sign-off, `6bbd7e1` |
-| Size | about 33,000 cells (planning estimate), LANES 3 to 5 | 39,955 cells as synthesized at LANES = 3, the smallest setting, 36,828 without buffers and ties (sky130 reference 43,723); 49,818 placed cells in the final database | sign-off, `6bbd7e1` |
-| Outline | L, 1.3:1, notch 35% x 40%; bounding box at most 4,310,000 um2 | 2,364.48 x 1,821.96 um bounding box (4.308 mm2, `die_area_um2` goal), notch 828.00 x 729.54 um, L-shaped die 3.7039 mm2, L-shaped core 3.6140 mm2 | sign-off; `check-layout`, `6bbd7e1` |
-| Utilization | 52% at the floorplan | 52.2% over the L at the floorplan, 54.1% placed, 56.3% final (cells and macros over the L) | `make ci` on `888e76e`; `check-layout`, `6bbd7e1` |
-| Clock tree | fanout 8, memory clocks about 0.5 ns early | clock pin slew 59 ps at the typical corner (limit 150 ps), port skew 0.348 ns (limit 0.5); `core_clk` insertion 2.970 ns mean and 0.774 ns skew at slow; memory `A_CLK` 0.50 to 1.31 ns ahead of the mean register arrival at slow | sign-off `clocks`; `clock-report`, `6bbd7e1` |
-| Electrical | kit limits | slew, capacitance and fanout pass at every corner | sign-off, `6bbd7e1` |
-| Bench | self-checking, 12 runs under 40 s | 16 of 16 items; gate-level runs 24 of 24 on the synthesized and final netlists; four-state run with traffic, 14,845 cycles and 89 report words without an unknown | sign-off; `four-state`, `6bbd7e1` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 100% (1,050 of 1,050), branches 99.0% (519 of 524); mutants 30 of 30 and control mutants 20 of 20 caught | sign-off, `6bbd7e1` |
-| Static IR drop | 3% per rail | 0.066% on VDD and 0.066% on VSS, fed at 328 and 317 assumed TopMetal2 crossings | sign-off `ir`, `6bbd7e1` |
-| Power | reported | 40.13 mW on the workload, typical corner | sign-off `power`, `6bbd7e1` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, 0 nets above Metal5, no TopMetal2 shape | sign-off `routing`; `check-topmetal2` |
-| DRC, LVS, antennas | kit decks clean | 0 markers of 862 rules; LVS clean, 199,364 instances and 49,696 nets; 0 antenna nets; 0 markers from the kit's antenna deck in its stricter form | sign-off; `antenna-strict`, `6bbd7e1` |
-| Port | identical report streams over a 128-chip window | the model's 331 words from the sky130 and routed IHP netlists; remap table 81 rows found in both | `port-compare`, `remap-check` in `make signoff`, `6bbd7e1` |
-| Hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC, pin placement | `make handoff` writes every view and reads each back | `make handoff`, `6bbd7e1` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, goals 2 of 2 | `make signoff`, `6bbd7e1` |
+| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | setup +0.336 ns (slow corner, `func`), hold +0.018 ns (fast corner); on untouched endpoints the largest single loss against release 1.0 is 0.102 ns of setup and 0.070 ns of hold (slow) | sign-off; `eco-timing-report` |
+| Sample clock | 20.48 MHz, asynchronous | crossings 6 of 6 with the four listed crossings; sdc, constrained and exceptions pass in both modes | sign-off |
+| Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles` goal) | sign-off |
+| Interface revision 2 | STATUS and SAMPLE_CYCLES cleared by WRITE_REG at any time, ID version 0x02 | bench 16 of 16 items (run `clear`); unit check 61 of 61 with both same-cycle meets; 6 of 6 fault entries caught; equivalence of the patched layout with the resynthesized netlist proved | sign-off; `unit-clear` |
+| Size | about 33,000 cells (planning estimate), LANES 3 to 5 | 39,985 cells as synthesized at LANES = 3 (sky130 reference 43,743); 50,803 placed cells in the final database, 912 of them spares | sign-off |
+| ECO | start from release 1.0, ports, pins, outline, placement and clock tree kept | `frozen` 7 of 7: 1,189 cells added (277 patch, 912 spare), 204 removed, 0 resized, 0 moved, 1,211 nets rerouted; clock wiring of 12 of 1,826 clock nets moved (`clock-wiring` fails) | sign-off; `clock-wiring` |
+| Spare cells | clusters about 200 um apart, 1 to 2% of the cell area | 76 clusters of 12 cells, 195 x 200 um grid, 2.02% | `doc/spare_cells.rst` |
+| Outline | L, 1.3:1, notch 35% x 40%; bounding box at most 4,310,000 um2 | 2,364.48 x 1,821.96 um bounding box (4.308 mm2, `die_area_um2` goal), notch 828.00 x 729.54 um, unchanged from release 1.0 | sign-off |
+| Clock tree | fanout 8, memory clocks about 0.5 ns early | `clocks` 16 of 16; `core_clk` insertion 2.976 ns mean and 0.776 ns skew at slow; memory `A_CLK` up to 1.31 ns ahead at slow, as in release 1.0 | sign-off; `clock-report` |
+| Electrical | kit limits | slew, capacitance and fanout pass at every corner | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass | sign-off |
+| Static IR drop | 3% per rail | 0.0675% (0.81 mV) at the workload, fed at 328 and 317 assumed TopMetal2 crossings | sign-off `ir` |
+| Power | reported | 40.15 mW on the workload, typical corner | sign-off `power` |
+| DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, 0 antenna nets; 0 markers from the kit's antenna deck in its stricter form | sign-off; `antenna-strict` |
+| Port | identical report streams | the model's 345 words from the sky130 and routed IHP netlists, with STATUS and SAMPLE_CYCLES read around their clears; remap table 81 rows | `port-compare`, `remap-check` |
+| Hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC, pin placement | `make handoff` writes every view from the 1.1 database and reads each back, 47 checks | `make handoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, goals 2 of 2, `frozen` and `faults` judged | sign-off |
 
 ## Required tools
 
@@ -81,8 +91,14 @@ final database.
 | `make cases` | Regenerate `tests/cases` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/cleavers_cs` |
 | `make cts`, `grt`, `route`, `eco`, `finish` | Clock tree, global routing with repair, detailed routing, the ECO stage (hold delay cells, antenna diodes), and the final database, netlist, DEF, SPEF and GDS |
+| `make start`, `start-check` | Release 1.0 rebuilt from commit `071bc56` in `build/release_1_0`, and its database compared with the committed SHA-256 |
+| `make patch`, `eco-final` | The functional patch, spare cells and reroute on the release 1.0 database, and the release 1.1 views in `build/eco_1_1` |
+| `make frozen-table`, `spare-page` | The generated frozen table of the sign-off configuration, and the spare cell page |
+| `make clock-wiring` | Every clock net's wiring in the release 1.0 and 1.1 databases compared |
+| `make unit-clear` | Unit check of the two clears against their events in one cycle |
+| `make eco-timing-report` | Setup and hold per corner before and after the ECO, on touched and untouched endpoints |
 | `make synth-sky130` | Reference synthesis with the sky130 leaves |
-| `make signoff` | Every stage to GDS, the sign-off run and the strict antenna deck, then the project's own checks |
+| `make signoff` | The release 1.0 start, the ECO to GDS, the sign-off run and the strict antenna deck, then the project's own checks |
 | `make own-checks`, `own-checks-bad` | Scan shift, four-state run with traffic, final layout, TopMetal2; and each on a planted fault |
 | `make port-compare`, `remap-check` | Report-stream comparison of the sky130 and IHP netlists, and the remap table check (each with a `-bad` twin) |
 | `make check-floorplan` | Floorplan and scan targets on the placed design |
@@ -120,20 +136,38 @@ Nothing that sign-off judges is open, and `signoff/pending` holds no row.
 The items below are what sign-off does not judge or judges only in part, and
 what the runs left.
 
-- Size is 39,955 cells as synthesized at three lanes, the smallest setting,
+- The ECO keeps the clock tree's cells, places and sinks, but not every
+  clock wire: the router moved the wiring of 12 of the 1,826 clock nets next
+  to the patch, and `make clock-wiring` fails on them. Holding the clock nets
+  as special nets through detailed routing was tried three ways and none
+  routed clean (`runs/08_release_1_1.rst`); holding only the twelve nets
+  that a plain reroute moves was not run.
+- In the clean-checkout `make signoff` of `264db64`, `scan-shift` and
+  `clock-report` failed because they counted the spare flip-flops (off the
+  chains, clocks tied low). Both checks were corrected in the commit after
+  it and pass on the same final database, but were not rerun from a clean
+  checkout.
+- No delay-cell round followed the patch, so the 20 ps hold target of the
+  release 1.0 ECO stage does not apply to release 1.1. The worst hold slack
+  is +18 ps at the fast corner, on the release 1.0 scan path that set its
+  +19 ps.
+- The sign-off command allows twelve bench runs. The run `clear` replaced
+  the plain normal search, whose checks (every report word and bin of the
+  normal case) it repeats around its clears.
+- The patch cells were sized by the flow's own rule (next drive strength or a
+  buffer where a gate slews past 0.3 ns, a buffer for fanout over 8), not by
+  the resizer, which stops when the released cells are dont_touch.
+
+- Size is 39,985 cells as synthesized at three lanes, the smallest setting,
   against the planning estimate of about 33,000. The specification gives the
   corrected size of about 40,000 cells. The locked `cells` figure of 66,000
   is a ceiling at twice the planning estimate.
-- The worst hold slack at sign-off is +19 ps, at the fast corner on a scan
-  path in `code_table`. The ECO stage now times each corner on parasitics
-  scaled as sign-off's are, and its figures agree with sign-off's to
-  0.001 ps on one database (`runs/06_closure.rst`).
 - The memory clocks lead the mean register arrival by 0.50 to 1.31 ns at the
   slow corner (bank 0 1.306 ns, bank 4 1.191 ns), against a planned 0.5 ns.
   The clock stage's estimate uses a clock wire resistance about four times
   that of the routed feeds. The leads only add to the memories' input hold,
   and the worst memory input setup slack is over 2 ns at slow.
-- Sign-off's own notes (`runs/06_signoff.txt`) list what it leaves out. DRC
+- Sign-off's own notes (`runs/08_release_1_1_signoff.txt`) list what it leaves out. DRC
   density is not checked, and the memory is a black box in DRC and LVS.
   Glitch power is left out. The equivalence checks hold `scan_en` and
   `test_mode` at 0 and do not compare `scan_out`, which the scan shift run
@@ -146,7 +180,8 @@ what the runs left.
 - The stricter antenna deck reports only violations, so the margin of the
   memory nets to the ratio limit is not known.
 - In the comparison of the final netlist with the RTL, 57 of 21,121 compare
-  points rest on random runs of 20,000 cycles and not on a proof.
+  points rest on random runs of 20,000 cycles and not on a proof, as in
+  release 1.0.
 - Unit placement follows the plan only loosely, because placement regions
   made the global placer diverge. The lanes sit in the centre column.
 - The four-state run aborts its search after the dwell, so confirmation and
@@ -163,6 +198,6 @@ what the runs left.
   check is written. Sign-off's `clocks` check judges clock pin slew (59 ps
   against 150 ps at the typical corner).
 
-The RTL is frozen at `0d9ffda`, as the specification states. After the
-freeze an RTL change needs a reason from a report, a review or a failing
-test, written in its commit.
+The RTL was frozen at `0d9ffda` for release 1.0, as the specification
+states. Interface revision 2 (commit `b5831be`, and the clears' decode in
+`0135c68`) is the one change since, with its reason in its commits.
