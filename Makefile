@@ -77,6 +77,6 @@ signoff: start-check $(FINAL_ODB) synth-sky130
 	if wait $$antenna; then grep "^antenna_strict: \(total\|PASS\)" $(CHECK_BUILD)/antenna_strict.log; \
 	else tail -30 $(CHECK_BUILD)/antenna_strict.log; echo "signoff: the strict antenna check failed"; status=1; fi; \
 	$(MAKE) -k start-check-bad frozen-table-check frozen-table-check-bad power-sources-check spare-page-check spare-page-check-bad own-checks own-checks-bad antenna-strict-bad \
-	  clock-report clock-report-bad clock-wiring clock-wiring-bad eco-timing-report eco-timing-report-bad unit-clear unit-clear-bad \
+	  clock-report clock-report-bad clock-wiring clock-wiring-bad clock-hold-bad eco-timing-report eco-timing-report-bad unit-clear unit-clear-bad \
 	  port-compare port-compare-bad port-compare-bad-clear remap-check remap-check-bad || status=1; \
 	exit $$status

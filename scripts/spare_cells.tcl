@@ -19,6 +19,8 @@ namespace eval spare {
     inv_b sg13g2_inv_1
   }
   variable high_pins {RESET_B SET_B}
+  variable clock_layer Metal2
+  variable clock_margin 0.4
 }
 
 proc spare::fail {message} {
@@ -220,6 +222,139 @@ proc spare::nearest_site {x y width} {
   return $best
 }
 
+# Mark the Metal2 shapes of every clock net's wire, widened by a margin, on
+# the bands they cross
+# A new cell under a clock wire on Metal2 may have no pin access left once the
+# clock wiring is held fixed through detailed routing: the router left such
+# pins shorted to the clock wire. The margin covers the Metal2 spacing and
+# half a Via1 landing pad.
+proc spare::add_clock_obstacles {block} {
+  variable clock_layer
+  variable clock_margin
+  set decoded {path junction short virtual point point_ext via tech_via rect iterm bterm rule end}
+  set margin [expr {round($clock_margin * [$block getDbUnitsPerMicron])}]
+  set layer [[$block getTech] findLayer $clock_layer]
+  if {$layer eq "NULL"} { fail "no layer $clock_layer" }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set point {}
+    set boxes {}
+    while {[set opcode [lindex $decoded [$decoder next]]] ne "end"} {
+      set id [$decoder getJunctionId]
+      switch $opcode {
+        path - short - virtual { set point {} }
+        junction { set point {} }
+        point - point_ext {
+          set next [lrange [expr {$opcode eq "point" ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+          if {[llength $point] && [$decoder getLayer] eq $layer} {
+            set box [[$wire getShape $id] getBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+          set point $next
+        }
+        via - tech_via {
+          set via [expr {$opcode eq "via" ? [$decoder getVia] : [$decoder getTechVia]}]
+          lassign $point x y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] ne $layer} continue
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+        rect {
+          if {[$decoder getLayer] ne $layer} continue
+          lassign [lmap offset {0 1 2 3} { $wire getData [expr {$id + $offset}] }] x0 y0 x1 y1
+          lassign $point x y
+          lappend boxes [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        }
+      }
+    }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      add_obstacle [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}] clock
+      incr count
+    }
+  }
+  if {!$count} { fail "no clock net has a $clock_layer shape" }
+  return $count
+}
+
+# Tell whether a cell's sites meet a clock obstacle of its band
+proc spare::under_clock {inst} {
+  variable bands
+  variable band_y0
+  variable band_height
+  set box [$inst getBBox]
+  set band [expr {([$box yMin] - $band_y0) / $band_height}]
+  if {![dict exists $bands $band]} { fail "[$inst getName] lies on no row" }
+  foreach obstacle [dict get $bands $band obstacles] {
+    lassign $obstacle x0 x1 kind
+    if {$kind eq "clock" && $x0 < [$box xMax] && $x1 > [$box xMin]} { return 1 }
+  }
+  return 0
+}
+
+# Move each of the given cells that lies under a clock wire on Metal2 to the
+# nearest free site clear of clock wires, and return the cells moved
+# Every other placed cell, the given ones that stay included, is an obstacle
+# with a site of padding on either side, as for the detailed placer.
+proc move_off_clock_wires {insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  spare::read_rows $block
+  set given [dict create]
+  foreach inst $insts { dict set given $inst 1 }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [dict exists $given $inst] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    set kind [expr {[[$inst getMaster] isBlock] ? "hard" : "cell"}]
+    if {$kind eq "hard" && [$inst getHalo] ne "NULL"} {
+      set halo [$inst getHalo]
+      spare::add_obstacle [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}] hard
+    } else {
+      spare::add_obstacle [$box xMin] [$box yMin] [$box xMax] [$box yMax] $kind
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    spare::add_obstacle [$box xMin] [$box yMin] [$box xMax] [$box yMax] hard
+  }
+  set shapes [spare::add_clock_obstacles $block]
+  set under {}
+  foreach inst $insts {
+    if {[spare::under_clock $inst]} {
+      lappend under $inst
+      continue
+    }
+    set box [$inst getBBox]
+    spare::add_obstacle [$box xMin] [$box yMin] [$box xMax] [$box yMax] cell
+  }
+  set largest 0
+  foreach inst $under {
+    set box [$inst getBBox]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set site [spare::nearest_site $x $y $width]
+    if {![llength $site]} { spare::fail "no free site clear of clock wires for [$inst getName]" }
+    lassign $site left y_mid orient
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $left [expr {$y_mid - $spare::band_height / 2}]
+    $inst setPlacementStatus $status
+    spare::add_obstacle $left [expr {$y_mid - $spare::band_height / 2}] [expr {$left + $width}] [expr {$y_mid + $spare::band_height / 2}] cell
+    set largest [expr {max($largest, abs($left + $width / 2 - $x) + abs($y_mid - $y))}]
+  }
+  puts [format "spare: %d of %d cells moved off %d clock %s shapes, largest move %.2f um" \
+    [llength $under] [llength $insts] $shapes $spare::clock_layer [expr {$largest / double($dbu)}]]
+  return $under
+}
+
 # Return the largest distances from the core to its nearest centre
 # The first is the larger of the x and y offsets, the second their sum, then
 # comes the point of the first. The core is sampled at a step along every
@@ -329,6 +464,7 @@ proc place_spare_cells {} {
     spare::add_obstacle [$box xMin] [$box yMin] [$box xMax] [$box yMax] $kind
   }
   set core [spare::core_spans]
+  puts "spare: [spare::add_clock_obstacles $block] clock $spare::clock_layer shapes kept clear"
 
   # Lay the cluster grid over the rows' extent
   set x_min Inf

@@ -318,6 +318,9 @@ set_placement_padding -global -left 0 -right 0
 foreach inst $fixed { $inst setPlacementStatus PLACED }
 foreach inst $added { $inst setPlacementStatus LOCKED }
 
+# Keep the patch out from under the clock wires, which stay fixed in routing
+move_off_clock_wires $added
+
 # Reroute every net that a patch cell joins
 set touched_set [dict create]
 foreach net $touched { dict set touched_set $net 1 }
@@ -332,7 +335,6 @@ foreach inst $added {
 }
 
 # Add the spare cells in the sites left free
-source [file join $flow_dir .. scripts spare_cells.tcl]
 set spares [place_spare_cells]
 foreach inst $spares { $inst setPlacementStatus LOCKED }
 check_placement -verbose

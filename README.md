@@ -94,7 +94,7 @@ on a clean checkout of release 1.1, commit `264db64`
 | `make start`, `start-check` | Release 1.0 rebuilt from commit `071bc56` in `build/release_1_0`, and its database compared with the committed SHA-256 |
 | `make patch`, `eco-final` | The functional patch, spare cells and reroute on the release 1.0 database, and the release 1.1 views in `build/eco_1_1` |
 | `make frozen-table`, `spare-page` | The generated frozen table of the sign-off configuration, and the spare cell page |
-| `make clock-wiring` | Every clock net's wiring in the release 1.0 and 1.1 databases compared |
+| `make clock-wiring`, `clock-hold-bad` | Every clock net's wiring in the release 1.0 and 1.1 databases compared (`clock-wiring-bad` plants four faults); the ECO's hold of the clock wires stopping on a changed or lost wire |
 | `make unit-clear` | Unit check of the two clears against their events in one cycle |
 | `make eco-timing-report` | Setup and hold per corner before and after the ECO, on touched and untouched endpoints |
 | `make synth-sky130` | Reference synthesis with the sky130 leaves |
