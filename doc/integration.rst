@@ -50,9 +50,9 @@ Outline, ports, pin positions   The same (sign-off ``frozen`` check)
 Placement of the 1.0 cells      The same; 204 cells that the change left dead
                                 are removed
 Clock tree                      The same cells, places and sinks (sign-off
-                                ``frozen`` check). The router moved the wires
-                                of some clock nets next to the patch, which
-                                ``make clock-wiring`` lists (release record)
+                                ``frozen`` check) and the same wires on every
+                                clock net (``make clock-wiring``); the new
+                                cells sit clear of the clock wires on Metal2
 Netlist, GDS, SPEF, Liberty     New, from the release 1.1 database
 LEF abstract                    Rewritten from the 1.1 database, with the same
                                 size, pins and obstructions
@@ -66,8 +66,10 @@ Each cluster holds two-input NAND and NOR gates, two inverters, a
 multiplexer, an AND-OR gate, a buffer, a delay cell and two scan flip-flops,
 with their inputs tied low (the flip-flops' resets high) and their outputs
 open. The clusters lie on a grid of about 200 um over the whole L, the bank
-channels and the centre column included. The spare cell page, which is
-generated from the final database, gives each cell's position.
+channels and the centre column included. No spare cell lies under a clock
+wire on Metal2 (0.4 um of margin), so a fix can reach every spare pin without
+moving clock wiring. The spare cell page, which is generated from the final
+database, gives each cell's position.
 
 Outline and pins
 ----------------
