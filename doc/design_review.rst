@@ -209,8 +209,10 @@ plan of interface revision 2 and its ECO on the release 1.0 layout.
        against the patch.
      - Own check ``make clock-wiring``, which compares the wiring of every
        clock net in the start and final databases, with
-       ``clock-wiring-bad``, and setup and hold at every corner on the
-       untouched endpoints in the run record.
+       ``clock-wiring-bad``; the ECO holds every clock wire fixed through
+       detailed routing and stops on a changed one (``clock-hold-bad``);
+       setup and hold at every corner on the untouched endpoints in the run
+       record.
    * - R22
      - high
      - The synthesis stamp of the release 1.1 tree hashes the new RTL, so the
@@ -237,14 +239,16 @@ comparison gave the model's 331 words on the sky130 reference netlist and on
 that run's routed IHP netlist. For R17, sign-off's setup slack on that
 routed database is +0.341 ns at the slow corner, and every bench run passes.
 The tests for R18 to R22 ran in ``make signoff`` on a clean checkout of
-release 1.1 (``264db64``). R18: the unit check passed its 61 checks and
+release 1.1 (``7fc96b4``). R18: the unit check passed its 61 checks and
 failed on each swapped priority. R19: the bench passed 16 of 16 items, the
 six fault entries were each caught, the report-stream comparison gave the
 model's 345 words with both clears read back, and tying ``status_clear`` low
 made it fail. R20: ``antenna``, ``routing`` and ``lvs`` passed and the
-stricter antenna deck reported 0 markers on the ECO's GDS. R21: the setup and
-hold of touched and untouched endpoints are in the release record, and
-``make clock-wiring`` failed, because the router moved the wiring of 12 of
-the 1,826 clock nets; this row is not met. R22: the start database matched
-the committed hash, and ``start-check-bad`` failed on a wrong hash and a
+stricter antenna deck reported 0 markers on the ECO's GDS. R21: ``make
+clock-wiring`` passed on all 1,826 clock nets (51,265 shapes identical) and
+failed on each of its plants, the flow's hold of the clock wires stopped on a
+changed and on a lost wire (``clock-hold-bad``), 1,200 nets were rerouted
+against the patch's 498, and the setup and hold of touched and untouched
+endpoints are in the release record. R22: the start database matched the
+committed hash, and ``start-check-bad`` failed on a wrong hash and a
 missing commit.

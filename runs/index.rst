@@ -41,6 +41,8 @@ Closure, ``6bbd7e1``         final      0.000    0.00     +0.132 / +0.014       
 Same, sign-off               final      +0.341            +0.019 (fast)            0 (deck)   835,045 um2 cells closure
 Release 1.0, ``071bc56``     final      +0.341            +0.019 (fast)            0 (deck)   835,045 um2 cells release 1.0
 Release 1.1, ``264db64``     ECO final  +0.336            +0.018 (fast)            0 (deck)   852,851 um2 cells release 1.1
+Clocks held, first trial     ECO route                                     24 (it. 11)                  release 1.1
+Release 1.1, ``7fc96b4``     ECO final  +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release 1.1
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
 The DRC column is the router's own count, or sign-off's routing markers on

@@ -5,11 +5,11 @@ cleavers_cs,core_area_um2,4.21809e+06
 cleavers_cs,die_area_um2,4.30799e+06
 cleavers_cs,excepted_endpoints,12832
 cleavers_cs,exceptions,10
-cleavers_cs,hold_slack_ns,0.017697
+cleavers_cs,hold_slack_ns,0.017089
 cleavers_cs,max_delays_ns,48.68
 cleavers_cs,period_ns,8.68
-cleavers_cs,power_mw,40.1528
-cleavers_cs,setup_slack_ns,0.336206
+cleavers_cs,power_mw,40.1541
+cleavers_cs,setup_slack_ns,0.332168
 cleavers_cs,synth_cells,39985
 cleavers_cs,timed_endpoints,39963
-cleavers_cs,wire_length_um,2.93917e+06
+cleavers_cs,wire_length_um,2.93959e+06

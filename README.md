@@ -12,27 +12,23 @@ reference.
 
 ![Routed layout of release 1.1](runs/layout_final.png)
 
-**Release 1.1 is commit `264db64`.** It carries interface revision 2, in
+**Release 1.1 is commit `7fc96b4`.** It carries interface revision 2, in
 which a WRITE_REG to STATUS or SAMPLE_CYCLES clears that register at any
 time, with a search running or not, and the ID register reads version
 `0x02`. The change was made as a functional ECO on the release 1.0 layout:
-the outline, ports, pins, placement of every 1.0 cell and the clock tree's
-cells are kept, 277 patch cells replace 204 cells that the change left dead,
-and 912 spare cells in 76 clusters make later fixes possible in metal alone
-(`doc/spare_cells.rst`). On a clean checkout of `264db64`, with an empty
-build folder, `make signoff` (71 minutes on 8 threads, 27 of them rebuilding release 1.0
-and 7 in the ECO) ended `SIGNOFF PASS cleavers_cs: 30 passed`, with goals 2
-of 2 and the `frozen` and `faults` checks judged, `make handoff` read back
-every view, and `signoff run signoff/cleavers_cs.toml --release` ended
+the outline, ports, pins, placement of every 1.0 cell, the clock tree's
+cells and every clock net's wiring are kept, 277 patch cells replace 204
+cells that the change left dead, and 912 spare cells in 76 clusters make
+later fixes possible in metal alone (`doc/spare_cells.rst`). On a clean
+checkout of `7fc96b4`, with an empty build folder, `make signoff` (76
+minutes on 8 threads, 28 of them rebuilding release 1.0 and 8 in the ECO)
+ended `SIGNOFF PASS cleavers_cs: 30 passed`, with goals 2 of 2 and the `frozen` and `faults` checks judged, and every own
+check passed and failed on its plant; `make handoff` read back every view,
+and `signoff run signoff/cleavers_cs.toml --release` ended
 `SIGNOFF PASS cleavers_cs: 31 passed; not applicable: lock, rebuilt,
-levels`. Three own checks failed in that run (see Open items). The record is `runs/08_release_1_1.rst`.
-The picture above is the release 1.1 database (`make picture-final`), with
-the memories in grey, the patch cells as red marks and the spare clusters
-framed.
-
-One requirement of the ECO is not met: the router moved the wiring of 12 of
-the 1,826 clock nets next to the patch, and `make clock-wiring` fails on
-them (see Open items).
+levels`. The record is `runs/08_release_1_1.rst`. The picture
+above is the release 1.1 database (`make picture-final`), with the memories
+in grey, the patch cells as red marks and the spare clusters framed.
 
 **Release 1.0 is commit `071bc56`**, and it stays buildable: `make start`
 unpacks that commit into `build/release_1_0` and runs its own flow there
@@ -44,24 +40,24 @@ database with the SHA-256 in `signoff/release_1_0.sha256`. A checkout of
 ## Targets and results
 
 Figures are from the run named (see `runs/`). "Sign-off" is `make signoff`
-on a clean checkout of release 1.1, commit `264db64`
+on a clean checkout of release 1.1, commit `7fc96b4`
 (`runs/08_release_1_1.rst`); the release 1.0 figures are in
 `runs/07_release.rst`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | setup +0.336 ns (slow corner, `func`), hold +0.018 ns (fast corner); on untouched endpoints the largest single loss against release 1.0 is 0.102 ns of setup and 0.070 ns of hold (slow) | sign-off; `eco-timing-report` |
+| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | setup +0.332 ns (slow corner, `func`), hold +0.017 ns (fast corner); on untouched endpoints the largest single loss against release 1.0 is 0.067 ns of setup and 0.095 ns of hold (slow), on endpoints with over 3 ns of slack | sign-off; `eco-timing-report` |
 | Sample clock | 20.48 MHz, asynchronous | crossings 6 of 6 with the four listed crossings; sdc, constrained and exceptions pass in both modes | sign-off |
 | Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles` goal) | sign-off |
 | Interface revision 2 | STATUS and SAMPLE_CYCLES cleared by WRITE_REG at any time, ID version 0x02 | bench 16 of 16 items (run `clear`); unit check 61 of 61 with both same-cycle meets; 6 of 6 fault entries caught; equivalence of the patched layout with the resynthesized netlist proved | sign-off; `unit-clear` |
 | Size | about 33,000 cells (planning estimate), LANES 3 to 5 | 39,985 cells as synthesized at LANES = 3 (sky130 reference 43,743); 50,803 placed cells in the final database, 912 of them spares | sign-off |
-| ECO | start from release 1.0, ports, pins, outline, placement and clock tree kept | `frozen` 7 of 7: 1,189 cells added (277 patch, 912 spare), 204 removed, 0 resized, 0 moved, 1,211 nets rerouted; clock wiring of 12 of 1,826 clock nets moved (`clock-wiring` fails) | sign-off; `clock-wiring` |
+| ECO | start from release 1.0, ports, pins, outline, placement, clock tree and clock wiring kept | `frozen` 7 of 7: 1,189 cells added (277 patch, 912 spare), 204 removed, 0 resized, 0 moved, 1,200 nets rerouted against 498 touched; all 1,826 clock nets keep their wiring (51,265 shapes identical) | sign-off; `clock-wiring` |
 | Spare cells | clusters about 200 um apart, 1 to 2% of the cell area | 76 clusters of 12 cells, 195 x 200 um grid, 2.02% | `doc/spare_cells.rst` |
 | Outline | L, 1.3:1, notch 35% x 40%; bounding box at most 4,310,000 um2 | 2,364.48 x 1,821.96 um bounding box (4.308 mm2, `die_area_um2` goal), notch 828.00 x 729.54 um, unchanged from release 1.0 | sign-off |
-| Clock tree | fanout 8, memory clocks about 0.5 ns early | `clocks` 16 of 16; `core_clk` insertion 2.976 ns mean and 0.776 ns skew at slow; memory `A_CLK` up to 1.31 ns ahead at slow, as in release 1.0 | sign-off; `clock-report` |
+| Clock tree | fanout 8, memory clocks about 0.5 ns early | `clocks` 16 of 16; `core_clk` insertion 2.977 ns mean and 0.776 ns skew at slow; memory `A_CLK` up to 1.31 ns ahead at slow, as in release 1.0 | sign-off; `clock-report` |
 | Electrical | kit limits | slew, capacitance and fanout pass at every corner | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass | sign-off |
-| Static IR drop | 3% per rail | 0.0675% (0.81 mV) at the workload, fed at 328 and 317 assumed TopMetal2 crossings | sign-off `ir` |
+| Static IR drop | 3% per rail | 0.0659% (0.79 mV) at the workload, fed at 328 and 317 assumed TopMetal2 crossings | sign-off `ir` |
 | Power | reported | 40.15 mW on the workload, typical corner | sign-off `power` |
 | DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, 0 antenna nets; 0 markers from the kit's antenna deck in its stricter form | sign-off; `antenna-strict` |
 | Port | identical report streams | the model's 345 words from the sky130 and routed IHP netlists, with STATUS and SAMPLE_CYCLES read around their clears; remap table 81 rows | `port-compare`, `remap-check` |
@@ -136,20 +132,18 @@ Nothing that sign-off judges is open, and `signoff/pending` holds no row.
 The items below are what sign-off does not judge or judges only in part, and
 what the runs left.
 
-- The ECO keeps the clock tree's cells, places and sinks, but not every
-  clock wire: the router moved the wiring of 12 of the 1,826 clock nets next
-  to the patch, and `make clock-wiring` fails on them. Holding the clock nets
-  as special nets through detailed routing was tried three ways and none
-  routed clean (`runs/08_release_1_1.rst`); holding only the twelve nets
-  that a plain reroute moves was not run.
-- In the clean-checkout `make signoff` of `264db64`, `scan-shift` and
-  `clock-report` failed because they counted the spare flip-flops (off the
-  chains, clocks tied low). Both checks were corrected in the commit after
-  it and pass on the same final database, but were not rerun from a clean
-  checkout.
+- The RTL change of release 1.1 was made in the tree, and the start
+  database is rebuilt from an archive of the release 1.0 commit; one sign-off
+  configuration holds the `[frozen]` table. The requirements' ECO paragraph
+  asks for the change as a patch in `eco/` applied to a copy, with a sign-off
+  configuration of its own. That arrangement was not built.
+- New cells are kept clear of the clock nets' Metal2 shapes so that their pins
+  stay reachable while the clock wiring is held fixed; a later ECO round's
+  cells go through the same rule, which can take a cell up to about 20 um
+  from where legalization put it (28 of the 277 patch cells moved).
 - No delay-cell round followed the patch, so the 20 ps hold target of the
   release 1.0 ECO stage does not apply to release 1.1. The worst hold slack
-  is +18 ps at the fast corner, on the release 1.0 scan path that set its
+  is +17 ps at the fast corner, on the release 1.0 scan path that set its
   +19 ps.
 - The sign-off command allows twelve bench runs. The run `clear` replaced
   the plain normal search, whose checks (every report word and bin of the
