@@ -56,7 +56,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=tests/cases/workload.txt",
-      "+test=clear +case=tests/cases/normal.txt",
+      "+test=search +case=tests/cases/normal.txt",
       "+test=search +case=tests/cases/random_1.txt",
       "+test=search +case=tests/cases/random_2.txt",
       "+test=reset_core +case=tests/cases/normal.txt",

@@ -7,7 +7,9 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R13 to R16 come from a
 second reading of the plan, R17 from the routed trials, and R18 to R22 from the
-plan of interface revision 2 and its ECO on the release 1.0 layout.
+plan of interface revision 2 and its ECO on the release 1.0 layout. R23 to
+R27 come from the plan that keeps each ECO as a folder of patches beside the
+release 1.0 tree, and from interface revision 3.
 
 .. list-table::
    :header-rows: 1
@@ -219,12 +221,70 @@ plan of interface revision 2 and its ECO on the release 1.0 layout.
        release 1.0 flow would lay out the new RTL from scratch. Only a prefix
        of the 1.0 database's hash was recorded, and the own checks read the
        final database by its name.
-     - The start database is built from an archive of the release commit in a
-       build folder of its own and compared with a committed full hash. The
-       ECO's final database has a name of its own, which every check reads
-       through one variable.
-     - The hash comparison of the start database in ``make signoff``, which
-       fails on a mismatch or a missing commit.
+     - The start database is compared with a committed full hash. The ECO's
+       final database has a name of its own, which every check reads through
+       one variable. Release 1.1 first rebuilt 1.0 from an archive of its
+       commit; since R23 the tree itself holds release 1.0.
+     - The hash comparison of each release database in ``make signoff``
+       (``release-hash-1_0``, ``release-hash-1_1``), and ``release-hash-bad``,
+       which fails on a wrong hash and a missing database.
+   * - R23
+     - high
+     - With the tree's flow files back at release 1.0, the 1.1 ECO cannot run:
+       its patch stage needs the three-argument ``end_edit``,
+       ``move_off_clock_wires`` and the clock-wire hold, which the 1.0 setup
+       does not source. The 1.0 final stage ignores its input and output
+       names, and its constraint check fails on the 152 spare flip-flops
+       whose clocks are tied low. The 1.0 hash holds only at 8 threads, and
+       the flow took the caller's thread count.
+     - Each release folder in ``eco/`` carries the flow patches that its ECO
+       and final stages need, and those stages run from the release's patched
+       copy of the tree. Every flow stage of every release runs on 8 threads,
+       whatever the caller asks.
+     - ``make signoff`` from a clean checkout, whose 1.0 and 1.1 databases
+       must equal the committed SHA-256 values (``release-hash-1_0``,
+       ``release-hash-1_1``).
+   * - R24
+     - high
+     - If every untouched wire is held, a spare whose used pin lies under a
+       held signal wire on Metal2 cannot be reached. The first 1.1 trial
+       stalled at 24 to 25 Metal2 faults of exactly this kind (7 on spares),
+       and only moving cells cured it, which a metal-only ECO cannot do.
+       Rerouting neighbours instead breaks the goal on rerouted nets.
+     - Spares are chosen by query, so that every pin that the patch uses can
+       be reached past the held Metal2 wires. Where no spare of a type is
+       clear, the signal nets over its pins are released, listed by name,
+       and counted in the goal on rerouted nets.
+     - Detailed routing with 0 faults, ``frozen`` with 0 cells added, removed,
+       moved or resized, and the own check ``make net-wiring``, which compares
+       the wiring of every net outside the patch's and the released lists,
+       with ``net-wiring-bad``.
+   * - R25
+     - medium
+     - The landing checks ran the tree's configuration only, so a landing that
+       breaks a later release (MARGIN refused again, or a patch that no
+       longer applies) passed them and showed hours later in ``make
+       signoff``. Running every release's function checks at landing takes
+       about 30 minutes before synthesis.
+     - The landing checks build the newest release's copy, which carries
+       every patch, and run lock, design, bench, coverage, mutants and the
+       unit checks on that configuration. They check that each release's
+       patches apply to the tree. The older releases' function checks run
+       in ``make signoff``.
+     - ``make landing`` (run by ``.ci/run``) on a clean clone within its time,
+       and ``patch-apply-check-bad``, in which a patch with a changed context
+       line must stop the copy.
+   * - R26
+     - medium
+     - The sign-off command plants a fault with ``patch -p1`` at the root of a
+       copy of the project. The 1.1 fault patches edit release lines that the
+       tree's 1.0 RTL lacks, so they would no longer apply, and one that did
+       apply would change the tree while the release's bench reads the copy.
+       The unit check of the clears read ``rtl/``, which has no clears at 1.0.
+     - A release's faults are build steps that make its patched copy and plant
+       the fault inside it, and the unit checks run in the copy, on its RTL.
+     - ``faults`` in the sign-off runs of ``cleavers_cs_1_1`` and
+       ``cleavers_cs_1_2``, each entry failing its named check.
 
 Of the covering tests and runs, these have passed: the bench runs for R1, R3,
 R4, R13, R14, R15 and R16, the workload figure and the bench at three, four

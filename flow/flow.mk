@@ -12,7 +12,7 @@ SIGNOFF     ?= signoff
 STAMPS      := $(FLOW_BUILD)/stamps
 LOGS        := $(FLOW_BUILD)/logs
 BLOCK_DIR   := $(FLOW_DIR)/cleavers_cs
-FLOW_COMMON := $(BLOCK_DIR)/setup.tcl $(filter-out %/synth.tcl,$(sort $(wildcard $(FLOW_DIR)/lib/*.tcl))) scripts/spare_cells.tcl $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := $(BLOCK_DIR)/setup.tcl $(filter-out %/synth.tcl,$(sort $(wildcard $(FLOW_DIR)/lib/*.tcl))) $(sort $(wildcard constraints/*.sdc))
 RTL_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SKY130_FILES = $(subst rtl/ihp/,rtl/sky130/,$(RTL_FILES))
 RUN_OPENROAD = $(OPENROAD) -no_init -exit
@@ -107,7 +107,7 @@ ci:
 	$(SIGNOFF) run signoff/cleavers_cs.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_bench -j 8
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place
 	$(SIGNOFF) run signoff/cleavers_cs.toml --early $(FLOW_BUILD)/3_place.odb -j $(FLOW_THREADS)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan check-floorplan-bad unit-clear unit-clear-bad
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan check-floorplan-bad
 
 flow-clean:
 	rm -rf $(FLOW_BUILD) build/synth_ihp build/synth_sky130

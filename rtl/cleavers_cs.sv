@@ -162,8 +162,6 @@ module cleavers_cs #(
   logic [4:0]             chip_code;
   logic [15:0]            chip_tag;
   logic [7:0]             sample_cycles;
-  logic                   status_clear;
-  logic                   cycles_clear;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     corr_lane u_corr_lane (
@@ -195,7 +193,6 @@ module cleavers_cs #(
     .chip_metric(chip_metric),
     .chip_code(chip_code),
     .chip_tag(chip_tag),
-    .cycles_clear(cycles_clear),
     .sample_cycles(sample_cycles)
   );
 
@@ -393,8 +390,6 @@ module cleavers_cs #(
     .start_cmd(start_cmd),
     .start_sample(start_sample),
     .abort_cmd(abort_cmd),
-    .status_clear(status_clear),
-    .cycles_clear(cycles_clear),
     .running(running),
     .phase(phase),
     .overflow_count(overflow_count),
@@ -417,7 +412,6 @@ module cleavers_cs #(
     .abort_cmd(abort_cmd),
     .smp_reset_req(smp_reset_req),
     .overflow(overflow),
-    .status_clear(status_clear),
     .shift(shift),
     .sample_count(sample_count),
     .subframe_chips(subframe_chips),

@@ -26,8 +26,6 @@ module cmd_link #(
   output logic        start_cmd,
   output logic [31:0] start_sample,
   output logic        abort_cmd,
-  output logic        status_clear,
-  output logic        cycles_clear,
 
   input  logic        running,
   input  logic [1:0]  phase,
@@ -76,7 +74,7 @@ module cmd_link #(
   localparam logic [2:0] ERR_CONFIG = 3'd6;
   localparam logic [2:0] ERR_LATE = 3'd7;
 
-  localparam logic [31:0] ID_VALUE = {16'h4353, 8'h02, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h4353, 8'h01, 8'(LANES)};
 
   state_t      state;
   logic [31:0] header;
@@ -118,12 +116,8 @@ module cmd_link #(
   assign out_of_range = ((opcode == OP_WRITE_REG || opcode == OP_READ_REG) && argument > 16'h000A)
                       | (opcode == OP_WRITE_CODE && argument > 16'd31)
                       | (opcode == OP_READ_BIN && argument >= 16'd6400);
-  // STATUS (0x08) and SAMPLE_CYCLES (0x09) take a write at any time, as a clear
-  logic       clear_write;
-
-  assign clear_write = (opcode == OP_WRITE_REG) & (argument == 16'h0008 || argument == 16'h0009);
-  assign busy = running & ((opcode == OP_WRITE_REG && !clear_write) || opcode == OP_WRITE_CODE || opcode == OP_START);
-  assign read_only = (opcode == OP_WRITE_REG) & (argument == 16'h0000 || argument == 16'h000A);
+  assign busy = running & (opcode == OP_WRITE_REG || opcode == OP_WRITE_CODE || opcode == OP_START);
+  assign read_only = (opcode == OP_WRITE_REG) & (argument == 16'h0000 || argument >= 16'h0008);
 
   assign header_error = !known_opcode ? ERR_OPCODE
                       : length != {6'd0, expected_length} ? ERR_LENGTH
@@ -240,17 +234,14 @@ module cmd_link #(
           end else begin
             case (opcode)
               OP_WRITE_REG: begin
-                // STATUS and SAMPLE_CYCLES are cleared by status_clear and
-                // cycles_clear below and write no register here
-                case (argument[3:0])
-                  4'h1: subframe_chips <= payload[12:0];
-                  4'h2: window_start <= payload[12:0];
-                  4'h3: window_chips <= payload[12:0];
-                  4'h4: dwell <= payload[3:0];
-                  4'h5: leak <= payload[2:0];
-                  4'h6: carrier_step <= payload[5:0];
-                  4'h7: margin <= payload[7:0];
-                  default: ;
+                case (argument[2:0])
+                  3'd1: subframe_chips <= payload[12:0];
+                  3'd2: window_start <= payload[12:0];
+                  3'd3: window_chips <= payload[12:0];
+                  3'd4: dwell <= payload[3:0];
+                  3'd5: leak <= payload[2:0];
+                  3'd6: carrier_step <= payload[5:0];
+                  default: margin <= payload[7:0];
                 endcase
                 state <= ST_HEADER;
               end
@@ -324,16 +315,5 @@ module cmd_link #(
   assign bin_rd_position = argument[12:0];
   assign rpt_valid = state == ST_RESPOND;
   assign rpt_data = response[0];
-
-  // Clears of STATUS and SAMPLE_CYCLES: high in the execute cycle of an
-  // accepted WRITE_REG to 0x08 or 0x09, so that the register is cleared at the
-  // core_clk edge that ends the cycle after the payload word's acceptance.
-  // They test error_code, which equals command_error for any opcode but
-  // START, so that the first-sample subtractor stays out of their long paths
-  // to search_ctrl and corr_sched.
-  assign status_clear = (state == ST_EXECUTE) && (error_code == ERR_NONE)
-                      && (opcode == OP_WRITE_REG) && (argument == 16'h0008);
-  assign cycles_clear = (state == ST_EXECUTE) && (error_code == ERR_NONE)
-                      && (opcode == OP_WRITE_REG) && (argument == 16'h0009);
 
 endmodule

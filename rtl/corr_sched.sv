@@ -20,7 +20,6 @@ module corr_sched #(
   output logic [13:0]            chip_metric,
   output logic [4:0]             chip_code,
   output logic [15:0]            chip_tag,
-  input  logic                   cycles_clear,
   output logic [7:0]             sample_cycles
 );
 
@@ -241,10 +240,7 @@ module corr_sched #(
     if (!rst_n) begin
       sample_cycles <= '0;
     end else if (sample_done) begin
-      // A sample that finishes in the cycle of a clear is counted after it
       sample_cycles <= 8'(4 * PASSES);
-    end else if (cycles_clear) begin
-      sample_cycles <= '0;
     end
   end
 

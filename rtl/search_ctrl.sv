@@ -9,7 +9,6 @@ module search_ctrl (
   input  logic        abort_cmd,
   input  logic        smp_reset_req,
   input  logic        overflow,
-  input  logic        status_clear,
   input  logic        shift,
   input  logic [31:0] sample_count,
 
@@ -228,10 +227,7 @@ module search_ctrl (
     if (!rst_n) begin
       overflow_count <= 8'd0;
     end else begin
-      // A clear restarts the count; an overflow in the clear's cycle is
-      // counted after it
-      overflow_count <= status_clear ? {7'd0, overflow}
-                                     : overflow_count + {7'd0, overflow & ~&overflow_count};
+      overflow_count <= overflow_count + {7'd0, overflow & ~&overflow_count};
     end
   end
 

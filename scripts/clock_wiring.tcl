@@ -9,7 +9,7 @@ proc fail {message} {
   exit 1
 }
 
-set start_file [setting CLOCK_START_DB build/release_1_0/src/build/cleavers_cs/6_final.odb]
+set start_file [setting CLOCK_START_DB build/cleavers_cs/6_final.odb]
 set final_file [setting CLOCK_FINAL_DB build/eco_1_1/cleavers_cs_1_1.odb]
 set out [setting CLOCK_WIRING_OUT build/wiring]
 set clock_ports {core_clk sample_clk}

@@ -1,6 +1,6 @@
 # Setup and hold before and after the ECO
 
-START_DB         ?= build/release_1_0/src/build/cleavers_cs/6_final.odb
+START_DB         ?= build/cleavers_cs/6_final.odb
 FINAL_ODB        ?= build/eco_1_1/cleavers_cs_1_1.odb
 ECO_START_DB     ?= $(START_DB)
 ECO_FINAL_DB     ?= $(FINAL_ODB)

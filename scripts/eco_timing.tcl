@@ -9,7 +9,7 @@ proc fail {message} {
   exit 1
 }
 
-set db_file [setting ECO_TIMING_DB build/release_1_0/src/build/cleavers_cs/6_final.odb]
+set db_file [setting ECO_TIMING_DB build/cleavers_cs/6_final.odb]
 set spef_file [setting ECO_TIMING_SPEF [file rootname $db_file].spef]
 set mode [setting ECO_TIMING_MODE func]
 set corner [setting ECO_TIMING_CORNER typ_1p20V_25C]

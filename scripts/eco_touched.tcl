@@ -9,7 +9,7 @@ proc fail {message} {
   exit 1
 }
 
-set before_file [setting ECO_TOUCHED_BEFORE build/release_1_0/src/build/cleavers_cs/6_final.odb]
+set before_file [setting ECO_TOUCHED_BEFORE build/cleavers_cs/6_final.odb]
 set after_file [setting ECO_TOUCHED_AFTER build/eco_1_1/cleavers_cs_1_1.odb]
 set out [setting ECO_TOUCHED_OUT build/eco_timing/touched.txt]
 set kit [setting ECO_TOUCHED_KIT build/kit/ihp]

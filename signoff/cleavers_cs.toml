@@ -1,19 +1,14 @@
-include = ["signoff/cleavers_cs.limits.toml", "signoff/cleavers_cs.power.toml", "signoff/cleavers_cs.frozen.toml"]
+include = ["signoff/cleavers_cs.limits.toml", "signoff/cleavers_cs.power.toml"]
 design = "design.json"
 
-# Release 1.1 is the release 1.0 layout with a functional patch. The final
-# database of release 1.1 and the release 1.0 database that it starts from,
-# which make signoff passes with -D final=... and -D start=... (the frozen
-# table is generated, in signoff/cleavers_cs.frozen.toml)
+# The flow's build folder, which -D build=FOLDER changes
 [vars]
 build = "build/cleavers_cs"
-final = "build/eco_1_1/cleavers_cs_1_1"
-start = "build/release_1_0/src/build/cleavers_cs/6_final"
 
 [files]
 synth = "$build/1_synth.v"
-odb = "$final.odb"
-gds = "$final.gds"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -95,37 +90,3 @@ from = ["sample_rst_n"]
 modes = ["func"]
 to = ["u_sample_reset_sync.stage1", "u_sample_reset_sync.stage2", "u_sample_reset_request_sync.stage1"]
 reason = "the sample reset is released through a sample_clk synchronizer and reaches the core only as a synchronized request"
-
-# Faults in the revision 2 logic that random mutants may miss
-[[fault]]
-name = "status_clear_lost"
-patch = "tests/faults/status_clear_lost.patch"
-fails = "bench"
-
-[[fault]]
-name = "cycles_clear_lost"
-patch = "tests/faults/cycles_clear_lost.patch"
-fails = "bench"
-
-[[fault]]
-name = "clear_writes_neighbour"
-patch = "tests/faults/clear_writes_neighbour.patch"
-fails = "bench"
-
-[[fault]]
-name = "clear_refused_busy"
-patch = "tests/faults/clear_refused_busy.patch"
-fails = "bench"
-
-# The same-cycle meets are out of reach of the ports, so the unit check catches these
-[[fault]]
-name = "status_priority_swapped"
-patch = "tests/faults/status_priority_swapped.patch"
-command = "make unit-clear"
-says = "FAIL overflow and clear in one cycle"
-
-[[fault]]
-name = "cycles_priority_swapped"
-patch = "tests/faults/cycles_priority_swapped.patch"
-command = "make unit-clear"
-says = "FAIL sample_done and clear in one cycle"

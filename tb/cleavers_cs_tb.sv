@@ -32,9 +32,6 @@ module cleavers_cs_tb;
   localparam logic [15:0] REG_SAMPLE_CYCLES  = 16'h09;
   localparam logic [15:0] REG_SAMPLE_COUNT   = 16'h0A;
 
-  // ID without the lane count: 0x4353, interface revision 2
-  localparam logic [23:0] ID_PREFIX = 24'h435302;
-
   localparam real SAMPLE_PERIOD = 48.828;
   localparam real SAMPLE_PHASE = 7.319;
   localparam real RESET_LENGTH = 100.0;
@@ -187,16 +184,10 @@ module cleavers_cs_tb;
   logic [31:0] reg_reset[0:10];
   logic [31:0] reg_mask[0:10];
 
-  // All registers read before and after a clear
-  logic [31:0] regs_before[0:10];
-  logic [31:0] regs_after[0:10];
-
   initial begin
     for (int a = 0; a <= 10; a++) begin
       reg_reset[a] = 32'd0;
       reg_mask[a] = 32'd0;
-      regs_before[a] = 32'd0;
-      regs_after[a] = 32'd0;
     end
     reg_reset[1] = 32'd6400;
     reg_reset[3] = 32'd6400;
@@ -595,7 +586,7 @@ module cleavers_cs_tb;
   task automatic read_id(string label);
     logic [31:0] value = 32'd0;
     read_reg(REG_ID, value, label);
-    check(value[31:8] == ID_PREFIX, label, $sformatf("ID %08h, expected %06hxx", value, ID_PREFIX));
+    check(value[31:8] == 24'h435301, label, $sformatf("ID %08h, expected 435301xx", value));
     check(value[7:0] >= 3 && value[7:0] <= 5, label, $sformatf("LANES %0d outside 3 to 5", value[7:0]));
     lanes = int'(value[7:0]);
   endtask
@@ -1572,7 +1563,7 @@ module cleavers_cs_tb;
 
   // Link run tasks
   task automatic framing_probe(string label);
-    expect_reg(REG_ID, {ID_PREFIX, 8'(lanes)}, label);
+    expect_reg(REG_ID, {24'h435301, 8'(lanes)}, label);
   endtask
 
   task automatic malformed(logic [31:0] header, int payload, logic [7:0] code, string label);
@@ -1631,18 +1622,14 @@ module cleavers_cs_tb;
     end
     restore_defaults();
 
-    // Refuse writes to ID and SAMPLE_COUNT, and take writes to STATUS and SAMPLE_CYCLES as clears
-    malformed({OP_WRITE_REG, 8'd1, REG_ID}, 1, 8'd5, "link.read_only");
-    malformed({OP_WRITE_REG, 8'd1, REG_SAMPLE_COUNT}, 1, 8'd5, "link.read_only");
-    for (int a = 8; a <= 9; a++) begin
-      write_reg(16'(a), 32'hFFFF_FFFF);
-      expect_silence("link.clear", 100);
-      framing_probe("link.clear");
+    // Refuse writes to read-only registers
+    for (int a = 0; a <= 10; a++) begin
+      if (a >= 1 && a <= 7)
+        continue;
+      malformed({OP_WRITE_REG, 8'd1, 16'(a)}, 1, 8'd5, "link.read_only");
     end
-    expect_reg(REG_ID, {ID_PREFIX, 8'(lanes)}, "link.read_only");
+    expect_reg(REG_ID, {24'h435301, 8'(lanes)}, "link.read_only");
     expect_reg(REG_STATUS, 32'd0, "link.read_only");
-    for (int a = 1; a <= 7; a++)
-      expect_reg(16'(a), reg_reset[a], "link.clear");
 
     // Refuse arguments out of range
     stage = "link arguments";
@@ -1880,199 +1867,12 @@ module cleavers_cs_tb;
     framing_probe("link.end");
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Clears of STATUS and SAMPLE_CYCLES
-
-  task automatic read_registers(bit after, string label);
-    logic [31:0] value = 32'd0;
-    for (int a = 0; a <= 10; a++) begin
-      read_reg(16'(a), value, label);
-      if (after)
-        regs_after[a] = value;
-      else
-        regs_before[a] = value;
-    end
-  endtask
-
-  // Pick a value that differs from every configuration register in its bits, so that a clear that also writes a
-  // neighbour changes it
-  function automatic logic [31:0] clear_value();
-    logic [31:0] value = 32'd0;
-    bit distinct = 1'b0;
-    while (!distinct) begin
-      value = $urandom;
-      distinct = 1'b1;
-      for (int a = 1; a <= 7; a++)
-        if ((value & reg_mask[a]) == regs_before[a])
-          distinct = 1'b0;
-    end
-    return value;
-  endfunction
-
-  function automatic void check_unchanged(int address, string label);
-    check(regs_after[address] == regs_before[address], label,
-          $sformatf("register %0h reads %08h after the clear, %08h before", address, regs_after[address],
-                    regs_before[address]));
-  endfunction
-
-  // Clear STATUS or SAMPLE_CYCLES and read all eleven registers before and after. With the sample input paused
-  // (quiet) every other register must read the same. With samples running SAMPLE_COUNT rises and the search
-  // may change phase, so those bits are left out.
-  task automatic clear_register(logic [15:0] address, bit quiet, string label);
-    logic [31:0] value = 32'd0;
-    read_registers(1'b0, label);
-    if (address == REG_STATUS)
-      check(regs_before[8][15:8] == 8'(overflow_total), label,
-            $sformatf("overflow count %0d before the clear, expected %0d", regs_before[8][15:8], overflow_total));
-    else
-      check(quiet && regs_before[9] == 32'(expected_sample_cycles()), label,
-            $sformatf("SAMPLE_CYCLES %0d before the clear, expected %0d", regs_before[9], expected_sample_cycles()));
-    value = clear_value();
-    write_reg(address, value);
-    expect_silence(label, 100);
-    read_registers(1'b1, label);
-    note($sformatf("%s: %08h written to %0h, STATUS %08h to %08h, SAMPLE_CYCLES %0d to %0d", label, value, address,
-                   regs_before[8], regs_after[8], regs_before[9], regs_after[9]));
-
-    // Check the cleared register
-    if (address == REG_STATUS) begin
-      check(regs_after[8][31:8] == 24'd0 && regs_after[8][7:3] == 5'd0, label,
-            $sformatf("STATUS %08h after its clear", regs_after[8]));
-      if (quiet)
-        check(regs_after[8][2:0] == regs_before[8][2:0], label,
-              $sformatf("STATUS %08h after its clear, %08h before", regs_after[8], regs_before[8]));
-      overflow_total = 0;
-    end else begin
-      check(regs_after[9] == 32'd0, label, $sformatf("SAMPLE_CYCLES %0d after its clear", regs_after[9]));
-      check_unchanged(8, label);
-    end
-
-    // Check every other register
-    for (int a = 0; a <= 7; a++)
-      check_unchanged(a, label);
-    if (address == REG_STATUS)
-      check_unchanged(9, label);
-    if (quiet)
-      check_unchanged(10, label);
-    else
-      check(regs_after[10] - regs_before[10] <= 32'd100, label,
-            $sformatf("SAMPLE_COUNT %0d after the clear, %0d before", regs_after[10], regs_before[10]));
-  endtask
-
-  // Writes to ID and SAMPLE_COUNT, and while a search runs to MARGIN and SUBFRAME_CHIPS, are refused
-  task automatic refused_writes(bit running, string label);
-    logic [15:0] refused[4] = '{REG_ID, REG_SAMPLE_COUNT, REG_MARGIN, REG_SUBFRAME_CHIPS};
-    read_registers(1'b0, label);
-    for (int j = 0; j < (running ? 4 : 2); j++) begin
-      write_reg(refused[j], clear_value());
-      expect_error((j < 2) ? 8'd5 : 8'd4, {OP_WRITE_REG, 8'd1, refused[j]}, label);
-    end
-    read_registers(1'b1, label);
-    for (int a = 0; a <= 7; a++)
-      check_unchanged(a, label);
-    check_unchanged(9, label);
-  endtask
-
-  // Stop the sample input and let the last sample through the FIFO and the passes
-  task automatic pause_samples();
-    sample_enable = 1'b0;
-    repeat (16)
-      @(posedge sample_clk);
-    core_cycles(12 * expected_sample_cycles());
-  endtask
-
-  // Resume the sample input, so that the next sample sets SAMPLE_CYCLES again
-  task automatic resume_samples(string label);
-    logic [31:0] value = 32'd0;
-    sample_enable = 1'b1;
-    wait_samples(samples_taken + 2);
-    core_cycles(4 * expected_sample_cycles() + 20);
-    read_reg(REG_SAMPLE_CYCLES, value, label);
-    check(value == 32'(expected_sample_cycles()), label,
-          $sformatf("SAMPLE_CYCLES %0d after samples resumed, expected %0d", value, expected_sample_cycles()));
-  endtask
-
-  task automatic run_clear_test();
-    int status = 0;
-    int candidates = 0;
-    int unsigned taken_before = 0;
-    longint confirm_sample = 0;
-    logic [31:0] cycles = 32'd0;
-
-    stage = "clear configuration";
-    read_id("clear.id");
-    push_cfg_group(0);
-    wait_cmd_drained("clear.cfg");
-    check_case_registers(0, "clear.cfg");
-
-    // Overflow the FIFO before the search
-    stage = "overflow before the search";
-    sample_from_case = 1'b0;
-    sample_enable = 1'b1;
-    check_sample_count("clear.burst");
-    taken_before = samples_taken;
-    send_burst(40);
-    check_burst(taken_before, "clear.burst");
-
-    // Replay the case after a sample reset, which keeps the overflow count
-    stage = "clears during the search";
-    sample_from_case = 1'b1;
-    restart_samples();
-    expect_overflow_count("clear.sample_reset");
-    search_finished = 1'b0;
-    start_search(0);
-    confirm_sample = longint'(start_t[0]) + longint'(search_dwell(0) + 4) * search_subframe_samples(0) + 1;
-    fork
-      begin
-        finish_search(0, 0, 1'b1, status, candidates);
-        search_finished = 1'b1;
-      end
-      begin
-        wait_samples(start_t[0] + search_subframe_samples(0) / 2);
-        clear_register(REG_STATUS, 1'b0, "clear.status_dwell");
-        check(regs_before[8][0] == 1'b1 && regs_before[8][2:1] == 2'd1 && regs_before[8][15:8] != 8'd0,
-              "clear.status_dwell", $sformatf("STATUS %08h before the clear, a dwell with overflows expected",
-                                              regs_before[8]));
-        refused_writes(1'b1, "clear.refused_dwell");
-        pause_samples();
-        clear_register(REG_SAMPLE_CYCLES, 1'b1, "clear.cycles_dwell");
-        clear_register(REG_STATUS, 1'b1, "clear.status_paused");
-        check(regs_after[8] == 32'h0000_0003, "clear.status_paused",
-              $sformatf("STATUS %08h with the dwell paused", regs_after[8]));
-        resume_samples("clear.cycles_dwell");
-        wait_samples(int'(confirm_sample));
-        clear_register(REG_STATUS, 1'b0, "clear.status_confirmation");
-        check(regs_before[8][2:0] == 3'b111, "clear.status_confirmation",
-              $sformatf("STATUS %08h before the clear, confirmation expected", regs_before[8]));
-      end
-    join
-    check_idle_status("clear.after_search", cycles);
-    check_bins(0, 0);
-
-    // Clear both while idle, after a second burst
-    stage = "clears while idle";
-    sample_from_case = 1'b0;
-    check_sample_count("clear.idle_burst");
-    taken_before = samples_taken;
-    send_burst(40);
-    check_burst(taken_before, "clear.idle_burst");
-    sample_enable = 1'b1;
-    clear_register(REG_STATUS, 1'b0, "clear.status_idle");
-    refused_writes(1'b0, "clear.refused_idle");
-    pause_samples();
-    clear_register(REG_SAMPLE_CYCLES, 1'b1, "clear.cycles_idle");
-    resume_samples("clear.cycles_idle");
-    expect_overflow_count("clear.end");
-  endtask
-
   // Report back-pressure of a search run: none, random, or long stretches
   function automatic int stall_mode();
     if (test_name == "workload")
       return 0;
     if (test_name == "binread")
       return 1;
-    if (test_name == "clear")
-      return 0;
     case (case_name)
       "normal":    return 0;
       "random_1":  return 1;
@@ -2111,8 +1911,7 @@ module cleavers_cs_tb;
       for (int s = 0; s < search_count; s++)
         last = longint'(start_t[s]) + longint'(search_dwell(s) + 4) * search_subframe_samples(s);
       watchdog_ns = 4.0e6 + real'(last) * 8.0 * SAMPLE_PERIOD *
-                    ((test_name == "reset_sample") ? 12.0 : (test_name == "reset_both") ? 5.0 :
-                     (test_name == "clear") ? 3.0 : 2.0);
+                    ((test_name == "reset_sample") ? 12.0 : (test_name == "reset_both") ? 5.0 : 2.0);
     end
     fork
       begin
@@ -2123,8 +1922,7 @@ module cleavers_cs_tb;
 
     initial_reset();
     run_go = 1'b1;
-    if (test_name inside {"workload", "search", "binread", "reset_core", "reset_sample", "reset_both", "link",
-                          "clear"})
+    if (test_name inside {"workload", "search", "binread", "reset_core", "reset_sample", "reset_both", "link"})
       wait (run_done);
     else
       fail("run.name", $sformatf("unknown run %s", test_name));
@@ -2173,15 +1971,6 @@ module cleavers_cs_tb;
     wait (run_go);
     if (test_name == "link") begin
       run_link_test();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "clear") begin
-      rpt_mode = 0;
-      run_clear_test();
       run_done = 1'b1;
     end
   end

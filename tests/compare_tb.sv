@@ -9,7 +9,6 @@ module compare_tb;
   localparam real RESET_RELEASE = 250.0;
   localparam int MAX_CFG = 4096;
   localparam int MAX_SAMPLES = 65536;
-  localparam int MAX_STEPS = 256;
   localparam int TRAILING_CYCLES = 3000;
   localparam logic [7:0] RPT_BIN_DATA = 8'h82;
   localparam logic [7:0] RPT_SEARCH_END = 8'h91;
@@ -52,7 +51,6 @@ module compare_tb;
 
   real         period_ns = 8.68;
   string       case_path = "";
-  string       stimulus_path = "";
   string       label = "netlist";
 
   // Case contents
@@ -67,13 +65,6 @@ module compare_tb;
   int          window_chips = 6400;
   int          dwell = 4;
 
-  // Extra stimulus around the search
-  string       step_kind[0:MAX_STEPS-1];
-  logic [31:0] step_value[0:MAX_STEPS-1];
-  int          step_count = 0;
-  logic [31:0] search_words[0:MAX_STEPS-1];
-  int          search_word_count = 0;
-
   // Link state
   logic [31:0] cmd_words[0:MAX_CFG+8191];
   int          cmd_total = 0;
@@ -82,8 +73,6 @@ module compare_tb;
   int          cadence = 0;
   int          samples_sent = 0;
   int          samples_taken = 0;
-  int          burst_left = 0;
-  int          burst_sent = 0;
   longint      core_edges = 0;
   bit          armed = 1'b0;
 
@@ -160,58 +149,12 @@ module compare_tb;
     end
   endtask
 
-  // Read the extra stimulus
-  task automatic load_stimulus();
-    int fd;
-    int items;
-    string line;
-    string tag;
-    logic [31:0] value;
-    bit understood;
-    fd = $fopen(stimulus_path, "r");
-    if (fd == 0) begin
-      $display("STREAM FAIL cannot open stimulus %s", stimulus_path);
-      $finish;
-    end
-    while ($fgets(line, fd) > 0) begin
-      tag = "";
-      items = $sscanf(line, "%s", tag);
-      if (items < 1 || tag == "" || tag.substr(0, 0) == "#")
-        continue;
-      value = 32'd0;
-      case (tag)
-        "burst", "wait": understood = $sscanf(line, "%s %d", tag, value) == 2;
-        "cmd", "search_cmd": understood = $sscanf(line, "%s %h", tag, value) == 2;
-        "reset": understood = 1'b1;
-        default: understood = 1'b0;
-      endcase
-      if (!understood || step_count + search_word_count >= MAX_STEPS) begin
-        $display("STREAM FAIL stimulus line not understood: %s", line);
-        $finish;
-      end
-      if (tag == "search_cmd") begin
-        search_words[search_word_count] = value;
-        search_word_count++;
-      end else begin
-        step_kind[step_count] = tag;
-        step_value[step_count] = value;
-        step_count++;
-      end
-    end
-    $fclose(fd);
-  endtask
-
   // Sample link, one sample in eight sample clocks
   always @(posedge sample_clk) begin
     if (smp_valid)
       samples_taken++;
     cadence = (cadence + 1) % 8;
-    if (burst_left > 0) begin
-      smp_valid <= 1'b1;
-      {smp_i, smp_q} <= 8'(burst_sent);
-      burst_left--;
-      burst_sent++;
-    end else if (samples_on && cadence == 0 && samples_sent < sample_count) begin
+    if (samples_on && cadence == 0 && samples_sent < sample_count) begin
       smp_valid <= 1'b1;
       {smp_i, smp_q} <= samples[samples_sent];
       samples_sent++;
@@ -269,45 +212,6 @@ module compare_tb;
     end
   endtask
 
-  task automatic reset_both();
-    #1.0;
-    core_rst_n = 1'b0;
-    sample_rst_n = 1'b0;
-    #(RESET_RELEASE - 1.0);
-    core_rst_n = 1'b1;
-    sample_rst_n = 1'b1;
-    repeat (4) @(posedge core_clk);
-  endtask
-
-  // Run the steps ahead of the search, with the regular samples off
-  task automatic run_steps();
-    for (int j = 0; j < step_count; j++) begin
-      case (step_kind[j])
-        "burst": begin
-          @(posedge sample_clk);
-          burst_left = int'(step_value[j]);
-          wait (burst_left == 0);
-          @(posedge sample_clk);
-          $display("[%10.3f us] %s: burst of %0d samples sent", $realtime / 1000.0, label, step_value[j]);
-        end
-        "wait": begin
-          repeat (int'(step_value[j])) @(posedge core_clk);
-        end
-        "cmd": begin
-          cmd_words[cmd_total] = step_value[j];
-          cmd_total++;
-          wait_commands(200);
-        end
-        "reset": begin
-          reset_both();
-          samples_taken = 0;
-          samples_sent = 0;
-          $display("[%10.3f us] %s: both domains reset, %0d words so far", $realtime / 1000.0, label, words);
-        end
-      endcase
-    end
-  endtask
-
   initial begin
     longint search_samples;
     longint last_sample;
@@ -315,8 +219,6 @@ module compare_tb;
     void'($value$plusargs("case=%s", case_path));
     void'($value$plusargs("label=%s", label));
     load_case();
-    if ($value$plusargs("stimulus=%s", stimulus_path))
-      load_stimulus();
     search_samples = longint'(dwell + 4) * 2 * subframe_chips;
     last_sample = longint'(start_t) + search_samples;
     $display("[%10.3f us] %s: case %s, %0d cfg words, %0d samples, START after sample %0d with T %0d, P %0d, D %0d",
@@ -327,20 +229,19 @@ module compare_tb;
     end
 
     // Reset both domains
-    reset_both();
+    #1.0;
+    core_rst_n = 1'b0;
+    sample_rst_n = 1'b0;
+    #(RESET_RELEASE - 1.0);
+    core_rst_n = 1'b1;
+    sample_rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
     armed = 1'b1;
-
-    // Play the steps ahead of the search
-    if (step_count > 0) begin
-      repeat (4) @(posedge sample_clk);
-      run_steps();
-      $display("[%10.3f us] %s: %0d stimulus steps done", $realtime / 1000.0, label, step_count);
-    end
 
     // Send the configuration
     for (int j = 0; j < cfg_count; j++)
-      cmd_words[cmd_total + j] = cfg_words[j];
-    cmd_total += cfg_count;
+      cmd_words[j] = cfg_words[j];
+    cmd_total = cfg_count;
     wait_commands(20 * cfg_count + 100);
     $display("[%10.3f us] %s: configuration taken", $realtime / 1000.0, label);
 
@@ -360,16 +261,6 @@ module compare_tb;
       $finish;
     end
     $display("[%10.3f us] %s: START taken after sample %0d", $realtime / 1000.0, label, samples_taken);
-
-    // Send the commands that go beside the search
-    for (int j = 0; j < search_word_count; j++) begin
-      cmd_words[cmd_total] = search_words[j];
-      cmd_total++;
-    end
-    wait_commands(200);
-    if (search_word_count > 0)
-      $display("[%10.3f us] %s: %0d command words taken beside the search", $realtime / 1000.0, label,
-               search_word_count);
 
     // Record until SEARCH_END
     started = $realtime;

@@ -1,10 +1,7 @@
 # Cleavers-CS ECO on the routed database
 source [file join [file dirname [info script]] setup.tcl]
-set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
-set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
-set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
-set eco_dir $flow(build)/eco_$output
-set spef $eco_dir/$input.spef
+set eco_dir $flow(build)/eco
+set spef $eco_dir/5_2_route.spef
 set corners {
   slow_1p08V_125C {slow_1p08V_125C slow_1p08V_125C 1.12}
   typ_1p20V_25C {typ_1p20V_25C typ_1p20V_25C 1.0}
@@ -21,7 +18,7 @@ set hold_target 0.02
 
 # Extract as sign-off does, with the technology LEF's cut resistances
 if {[info exists ::env(ECO_EXTRACT)]} {
-  read_db $flow(build)/$input.odb
+  read_db $flow(build)/5_2_route.odb
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
@@ -40,7 +37,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   dict for {corner names} $corners {
     set scale [lindex $names 2]
     if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} { flow_fail "no *C_UNIT 1 PF line in $spef" }
-    set handle [open $eco_dir/${input}_$corner.spef w]
+    set handle [open $eco_dir/5_2_route_$corner.spef w]
     puts -nonewline $handle $scaled
     close $handle
   }
@@ -59,8 +56,8 @@ if {[info exists ::env(ECO_TIME)]} {
   read_lef $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
   read_liberty $flow(kit)/sg13g2_stdcell_$cell_corner.lib
   read_liberty $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist_$macro_corner.lib
-  read_db $flow(build)/$input.odb
-  read_spef $eco_dir/${input}_$corner.spef
+  read_db $flow(build)/5_2_route.odb
+  read_spef $eco_dir/5_2_route_$corner.spef
   set ::clock_tree_built 1
   read_sdc [dict get $modes $mode]
   set handle [open $eco_dir/${mode}_$corner.txt w]
@@ -113,10 +110,50 @@ foreach mode [dict keys $modes] {
   }
 }
 
+# Open the global router's window before any cell or net is made
+# Delay cells and nets made before the window had no wire after detailed
+# routing on two runs, also when their pins were reconnected inside it; made
+# inside it, every touched net was routed. The routed-net check at the end of
+# the stage stops on any net left without a wire.
+proc begin_edit {} {
+  remove_fillers
+  global_route -start_incremental
+}
+
+# Legalize the new cells around the fixed rest, then reroute the touched nets
+proc end_edit {touched} {
+  global flow
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $fixed { $inst setPlacementStatus PLACED }
+  foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  }
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $flow(reports)/5_3_eco_drc.rpt -verbose 1
+  set unrouted [llength [lmap net $touched { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
+  puts "eco: [llength $touched] nets rerouted, $unrouted of them without a wire"
+}
+
 # Put the smallest delay cell that covers each miss with 30 ps to spare
 # between the endpoint and its net, beside the endpoint. A miss stays if the
 # endpoint's setup slack cannot take four times that delay.
-load_stage $flow(build)/$input.odb
+load_stage $flow(build)/5_2_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $flow(route_bottom)-$flow(route_top) -clock $flow(clock_bottom)-$flow(route_top)
 begin_edit
@@ -138,8 +175,8 @@ dict for {name entry} $misses {
   }
   set iterm [sta::sta_to_db_pin [get_pins $name]]
   set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}hold_$index]
-  set delayed [odb::dbNet_create $block ${prefix}hold_net_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_hold_$index]
+  set delayed [odb::dbNet_create $block eco_hold_net_$index]
   $iterm disconnect
   $iterm connect $delayed
   [$buffer findITerm A] connect $net
@@ -153,13 +190,53 @@ dict for {name entry} $misses {
 }
 puts "eco: $index delay cells"
 
-# Mend hold, then antennas for what the new routes leave
-set report $flow(reports)/${input}_antennas.rpt
-check_antennas -report_file $report
-lappend touched {*}[add_diodes $report ${prefix}diode]
-end_edit $touched ${prefix}* $flow(reports)/${output}_drc.rpt
-set left [antenna_rounds $prefix ${prefix}* $flow(reports)/$output 3]
+# Put a diode beside each gate that breaks the antenna rule in a report
+proc add_diodes {report_file prefix} {
+  set block [ord::get_db_block]
+  set violations {}
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {[string match *VIOLATED* $line]} { dict set violations $pin_name $net_name }
+  }
+  close $report
+  set nets {}
+  set count 0
+  dict for {pin_name net_name} $violations {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $net_name]] }
+    if {$net eq "NULL"} { flow_fail "antenna report names net $net_name, which the database lacks" }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { flow_fail "antenna report names pin $pin_name, whose cell the database lacks" }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ${prefix}_$count]
+    [$diode findITerm A] connect $net
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend nets $net
+    incr count
+  }
+  puts "eco: $count antenna diodes ($prefix)"
+  return $nets
+}
+
+# Mend hold and antennas, then antennas again for what the new routes leave
+lappend touched {*}[add_diodes $flow(reports)/5_2_route_antennas.rpt eco_diode]
+end_edit $touched
+for {set round 2} {$round <= 3} {incr round} {
+  set left [check_antennas -report_file $flow(reports)/5_3_eco_antennas.rpt]
+  puts "eco: $left nets break the antenna rule after round [expr {$round - 1}]"
+  if {!$left} break
+  begin_edit
+  end_edit [add_diodes $flow(reports)/5_3_eco_antennas.rpt eco_diode_$round]
+}
+
+set left [check_antennas -report_file $flow(reports)/5_3_eco_antennas.rpt]
+puts "eco: $left nets break the antenna rule after the last round"
 
 check_routed_nets
 check_supplies
-save_stage $output
+save_stage 5_3_eco

@@ -5,7 +5,6 @@ source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/repair.tcl
-source $flow_dir/lib/eco.tcl
 
 # Paths
 set flow(design) cleavers_cs

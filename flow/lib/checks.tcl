@@ -1,30 +1,11 @@
 # Flow checks that stop a stage
 
 # Every endpoint has a clock or a bound, and the timer sees no loop or unclocked register
-# Spare flip-flops wait with their clock pins tied low, so they alone may be unclocked.
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   set output [utl::teeStringEnd]
-  set problems {}
-  set warning ""
-  set items {}
-  foreach line [concat [split $output \n] [list "Warning: end"]] {
-    if {[string match "Warning:*" $line]} {
-      if {$warning ne ""} {
-        set others [lsearch -all -inline -not -glob $items spare_*/CLK]
-        if {[llength $items] && ![llength $others] && [string match "*unclocked*" $warning]} {
-          puts "check: [llength $items] spare flip-flops have no clock"
-        } else {
-          lappend problems $warning
-        }
-      }
-      set warning $line
-      set items {}
-    } elseif {[regexp {^\s+(\S+)\s*$} $line -> item]} {
-      lappend items $item
-    }
-  }
+  set problems [regexp -all -inline -line {^Warning:.*$} $output]
   if {[llength $problems]} { flow_fail "constraints: [join $problems {; }]" }
   puts "check: every endpoint is constrained"
 }

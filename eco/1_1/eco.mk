@@ -1,11 +1,10 @@
 # Cleavers-CS release 1.1, a functional ECO on the release 1.0 layout
 
-RELEASE_COMMIT := 071bc56
-RELEASE_DIR    := build/release_1_0
-START_BUILD    := $(RELEASE_DIR)/src/build/cleavers_cs
-START_DB       := $(START_BUILD)/6_final.odb
-START_SYNTH    := $(START_BUILD)/1_synth.v
-START_HASH     := signoff/release_1_0.sha256
+# Release 1.0, built in the tree and passed in by the tree's make
+START_BUILD    ?= ../../../cleavers_cs
+START_DB       ?= $(START_BUILD)/6_final.odb
+START_SYNTH    ?= $(START_BUILD)/1_synth.v
+ECO_DIR        := eco/1_1
 ECO_BUILD      ?= build/eco_1_1
 ECO_STAMPS     := $(ECO_BUILD)/stamps
 ECO_LOGS       := $(ECO_BUILD)/logs
@@ -19,32 +18,12 @@ FINAL_GDS      := $(FINAL).gds
 FINAL_V        := $(FINAL).v
 FINAL_DEF      := $(FINAL).def
 FINAL_SPEF     := $(FINAL).spef
+FROZEN_TABLE   := signoff/cleavers_cs_1_1.frozen.toml
 
-.PHONY: start start-check start-check-bad patch eco-final frozen-table frozen-table-check frozen-table-check-bad
-
-# Release 1.0 rebuilt from its commit in a folder of its own
-# The router's result depends on its thread count, and the committed hash is
-# that of a build on 8 threads, so the release is always built on 8.
-RELEASE_THREADS := 8
-start:
-	scripts/release_start.sh $(RELEASE_COMMIT) $(RELEASE_DIR) $(RELEASE_THREADS)
-
-# The rebuilt database must be the released one
-start-check: start
-	scripts/release_hash.sh $(START_DB) $(START_HASH)
-
-# A wrong hash and a missing commit must both fail
-start-check-bad: start
-	@mkdir -p $(ECO_BUILD)/bad
-	sed 's/^[0-9a-f]/0/' $(START_HASH) > $(ECO_BUILD)/bad/release_1_0.sha256
-	@if scripts/release_hash.sh $(START_DB) $(ECO_BUILD)/bad/release_1_0.sha256; then \
-	  echo "start-check-bad: a wrong hash passed"; exit 1; fi
-	@if scripts/release_start.sh 0000000000000000000000000000000000000000 $(ECO_BUILD)/bad/release $(FLOW_THREADS); then \
-	  echo "start-check-bad: a missing commit passed"; exit 1; fi
-	@echo "start-check-bad: the check failed on a wrong hash and on a missing commit, as it must"
+.PHONY: patch eco-final frozen-table frozen-table-check frozen-table-check-bad
 
 # Patch from the two synthesized netlists
-$(ECO_STAMPS)/patch.sha: start-check $(FLOW_BUILD)/1_synth.v FORCE
+$(ECO_STAMPS)/patch.sha: $(START_SYNTH) $(FLOW_BUILD)/1_synth.v FORCE
 	@$(FLOW_DIR)/stamp.sh $@ $(START_SYNTH) $(FLOW_BUILD)/1_synth.v scripts/eco_patch.py scripts/eco_netlist.py $(ECO_LIBERTY)
 $(ECO_BUILD)/patch.json: $(ECO_STAMPS)/patch.sha
 	@mkdir -p $(ECO_LOGS)
@@ -54,13 +33,13 @@ $(ECO_BUILD)/patch.json: $(ECO_STAMPS)/patch.sha
 	@grep -v "changed endpoint" $(ECO_LOGS)/patch_json.log
 
 # Patch, spare cells, legalization, reroute and antenna rounds
-$(ECO_STAMPS)/7_1_patch.sha: $(ECO_BUILD)/patch.json start-check FORCE
-	@$(FLOW_DIR)/stamp.sh $@ $(ECO_BUILD)/patch.json $(START_DB) $(BLOCK_DIR)/patch.tcl scripts/spare_cells.tcl $(FLOW_COMMON)
+$(ECO_STAMPS)/7_1_patch.sha: $(ECO_BUILD)/patch.json $(START_DB) FORCE
+	@$(FLOW_DIR)/stamp.sh $@ $(ECO_BUILD)/patch.json $(START_DB) $(ECO_DIR)/patch.tcl scripts/spare_cells.tcl $(FLOW_COMMON)
 $(ECO_BUILD)/7_1_patch.odb: $(ECO_STAMPS)/7_1_patch.sha
 	@echo "flow: patch on the release database, log in $(ECO_LOGS)/7_1_patch.log"
 	@mkdir -p $(ECO_LOGS)
 	@FLOW_BUILD=$(ECO_BUILD) ECO_START=$(START_DB) ECO_PATCH=$(ECO_BUILD)/patch.json \
-	  $(RUN_OPENROAD) $(BLOCK_DIR)/patch.tcl > $(ECO_LOGS)/7_1_patch.log 2>&1 || { tail -40 $(ECO_LOGS)/7_1_patch.log; exit 1; }
+	  $(RUN_OPENROAD) $(ECO_DIR)/patch.tcl > $(ECO_LOGS)/7_1_patch.log 2>&1 || { tail -40 $(ECO_LOGS)/7_1_patch.log; exit 1; }
 	@grep -h "^flow: \|^eco: \|^spare: " $(ECO_LOGS)/7_1_patch.log || true
 patch: $(ECO_BUILD)/7_1_patch.odb
 
@@ -80,12 +59,12 @@ eco-final: $(FINAL_ODB)
 
 # Frozen table of the sign-off configuration, from the patch's removed cells
 frozen-table: $(ECO_BUILD)/7_1_patch.odb
-	$(PYTHON) scripts/frozen_table.py $(ECO_BUILD)/reports/7_1_patch_summary.txt signoff/cleavers_cs.frozen.toml
+	$(PYTHON) scripts/frozen_table.py $(ECO_BUILD)/reports/7_1_patch_summary.txt $(FROZEN_TABLE)
 
 # The committed table must be the one that the patch gives
 frozen-table-check: $(ECO_BUILD)/7_1_patch.odb
 	@$(PYTHON) scripts/frozen_table.py $(ECO_BUILD)/reports/7_1_patch_summary.txt $(ECO_BUILD)/cleavers_cs.frozen.toml
-	@diff -q $(ECO_BUILD)/cleavers_cs.frozen.toml signoff/cleavers_cs.frozen.toml && \
+	@diff -q $(ECO_BUILD)/cleavers_cs.frozen.toml $(FROZEN_TABLE) && \
 	  echo "frozen-table-check: the committed frozen table matches the patch"
 
 # A table with one removed cell left out must fail the comparison
@@ -94,6 +73,6 @@ frozen-table-check-bad: $(ECO_BUILD)/7_1_patch.odb
 	@awk '/^removed / && !dropped { dropped = 1; next } { print }' $(ECO_BUILD)/reports/7_1_patch_summary.txt \
 	  > $(ECO_BUILD)/bad/patch_summary.txt
 	@$(PYTHON) scripts/frozen_table.py $(ECO_BUILD)/bad/patch_summary.txt $(ECO_BUILD)/bad/cleavers_cs.frozen.toml
-	@if diff -q $(ECO_BUILD)/bad/cleavers_cs.frozen.toml signoff/cleavers_cs.frozen.toml > /dev/null; then \
+	@if diff -q $(ECO_BUILD)/bad/cleavers_cs.frozen.toml $(FROZEN_TABLE) > /dev/null; then \
 	  echo "frozen-table-check-bad: a table without one removed cell matched"; exit 1; fi
 	@echo "frozen-table-check-bad: the comparison failed on the short table, as it must"

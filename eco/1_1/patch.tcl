@@ -1,5 +1,5 @@
 # Cleavers-CS functional patch on the released database
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. .. flow cleavers_cs setup.tcl]
 package require json
 set prefix eco2_
 set start_db $::env(ECO_START)

@@ -30,12 +30,29 @@ levels`. The record is `runs/08_release_1_1.rst`. The picture
 above is the release 1.1 database (`make picture-final`), with the memories
 in grey, the patch cells as red marks and the spare clusters framed.
 
-**Release 1.0 is commit `071bc56`**, and it stays buildable: `make start`
-unpacks that commit into `build/release_1_0` and runs its own flow there
-(about 31 minutes on 8 threads), and `make start-check` compares the final
-database with the SHA-256 in `signoff/release_1_0.sha256`. A checkout of
-`071bc56` with `make signoff` rebuilds and signs off release 1.0 itself
-(`runs/07_release.rst`).
+**Release 1.0 is commit `071bc56`.** The tree holds it: its RTL,
+testbench, constraints, design file, sign-off configuration and every flow
+file that its database depends on are those of `071bc56`, so `make` rebuilds
+the release 1.0 database in `build/cleavers_cs` (its SHA-256 is in
+`signoff/release_1_0.sha256`). Each later release is a folder under `eco/`
+that holds its RTL and test change as patches against the tree, its ECO
+script, the flow patches that its ECO and final stages need, and its notes.
+
+## Building each release
+
+| Release | Command | Final database | Sign-off configuration |
+|---|---|---|---|
+| 1.0 | `make` | `build/cleavers_cs/6_final.odb` | `signoff/cleavers_cs.toml` (`cleavers_cs`) |
+| 1.1 | `make eco-1_1` | `build/eco_1_1/src/build/eco_1_1/cleavers_cs_1_1.odb` | `signoff/cleavers_cs_1_1.toml` (`cleavers_cs_1_1`) |
+
+`make eco-1_1` copies the tree into `build/eco_1_1/src`, applies the patches
+listed in `eco/1_1/series`, synthesizes the copy for IHP and sky130, and runs
+the ECO and final stages there, on the release 1.0 database. Every flow stage
+runs on 8 threads whatever the caller asks, because the router's result
+depends on the thread count and the recorded hashes are of 8-thread builds.
+`make release-hash-1_0` and `make release-hash-1_1` compare each database with
+its committed SHA-256. `make signoff` builds every release in order and runs
+the sign-off command and the release's own checks on each.
 
 ## Targets and results
 
@@ -80,36 +97,37 @@ on a clean checkout of release 1.1, commit `7fc96b4`
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, as `.ci/run` calls them |
-| `make bench` | Sign-off bench runs on the RTL |
+| `make` | Release 1.0 to its final database, netlist, DEF, SPEF and GDS in `build/cleavers_cs` |
+| `make eco-1_1` | Release 1.1 in its patched copy of the tree, `build/eco_1_1/src` |
+| `make release-hash-1_0`, `release-hash-1_1` | Each release database compared with its committed SHA-256 (`release-hash-bad` plants a wrong hash and a missing database) |
+| `make signoff` | Every release, the sign-off run of each configuration, and each release's own checks (logs in `build/release_logs`) |
+| `make landing` | The landing checks, as `.ci/run` calls them: every release's patches applied to the tree, lock, design, bench, coverage and mutants on the newest release's configuration and its unit checks, then the tree's flow through placement with the early sign-off run and the floorplan check |
+| `make patch-apply-check`, `patch-apply-check-bad` | Every release's patches applied to the tree in order; a patch with a changed context line must stop the copy |
+| `make handoff`, `handoff-readback-bad` | The hand-off views of the newest release, each read back, with a manifest; and the read-back on planted bad views |
+| `make picture`, `picture-final` | The placed layout of release 1.0 and the final layout of the newest release, under `runs/` |
+| `make bench` | Sign-off bench runs on the tree's RTL (release 1.0) |
 | `make lanes` | Bench at three, four and five lanes |
 | `make model-test` | Reference model self-test |
 | `make cases` | Regenerate `tests/cases` from the model |
 | `make synth`, `floorplan`, `place` | Flow stages, each saving its database under `build/cleavers_cs` |
-| `make cts`, `grt`, `route`, `eco`, `finish` | Clock tree, global routing with repair, detailed routing, the ECO stage (hold delay cells, antenna diodes), and the final database, netlist, DEF, SPEF and GDS |
-| `make start`, `start-check` | Release 1.0 rebuilt from commit `071bc56` in `build/release_1_0`, and its database compared with the committed SHA-256 |
-| `make patch`, `eco-final` | The functional patch, spare cells and reroute on the release 1.0 database, and the release 1.1 views in `build/eco_1_1` |
-| `make frozen-table`, `spare-page` | The generated frozen table of the sign-off configuration, and the spare cell page |
-| `make clock-wiring`, `clock-hold-bad` | Every clock net's wiring in the release 1.0 and 1.1 databases compared (`clock-wiring-bad` plants four faults); the ECO's hold of the clock wires stopping on a changed or lost wire |
-| `make unit-clear` | Unit check of the two clears against their events in one cycle |
-| `make eco-timing-report` | Setup and hold per corner before and after the ECO, on touched and untouched endpoints |
+| `make cts`, `grt`, `route`, `eco`, `finish` | Clock tree, global routing with repair, detailed routing, the ECO stage (hold delay cells, antenna diodes), and the final views |
 | `make synth-sky130` | Reference synthesis with the sky130 leaves |
-| `make signoff` | The release 1.0 start, the ECO to GDS, the sign-off run and the strict antenna deck, then the project's own checks |
-| `make own-checks`, `own-checks-bad` | Scan shift, four-state run with traffic, final layout, TopMetal2; and each on a planted fault |
-| `make port-compare`, `remap-check` | Report-stream comparison of the sky130 and IHP netlists, and the remap table check (each with a `-bad` twin) |
 | `make check-floorplan` | Floorplan and scan targets on the placed design |
-| `make picture`, `picture-final` | The placed and final layout pictures under `runs/` |
-| `make power-sources` | The static drop's feed points, from the final database |
-| `make antenna-strict` | The kit's antenna deck in its stricter form on the final GDS (run by `make signoff`) |
-| `make clock-report` | Clock insertion delay and skew per clock and corner, from the final database |
-| `make handoff` | The hand-off views in `build/handoff/`, each read back, with a manifest |
 
-The test command is `make ci`; `.ci/run` calls it. A stage is redone when
-the content of its inputs changes. Every result in `runs/` is rebuilt from
-committed files by `make signoff` (which writes `runs/signoff.csv`),
-`make handoff` and `make picture picture-final`. The `make signoff` run on
-`888e76e` took 54 minutes on 8 threads from the floorplan on, 23 of them in
-the kit's DRC deck.
+Each release's own checks run through its own make file: `make -f
+scripts/release_1_0.mk TARGET` in the tree for release 1.0, and `make -C
+build/eco_1_1/src -f eco/1_1/release.mk TARGET` in the copy for release 1.1.
+Their `release-checks` target runs the list that `make signoff` runs: scan
+shift, four-state run with traffic, final layout, TopMetal2, the strict
+antenna deck, clock report, report-stream comparison and remap table, and the
+feed points; for release 1.1 also the frozen table, the spare cell page, the
+clock wiring and its hold, the ECO timing report and the unit check of the
+clears. Each has a `-bad` twin that plants a fault and must fail.
+
+The test command is `make landing`; `.ci/run` calls it. A stage is redone
+when the content of its inputs changes. Every result in `runs/` is rebuilt
+from committed files by `make signoff` (which writes `runs/signoff.csv`),
+`make handoff` and `make picture picture-final`.
 
 ## Layout of the repository
 
@@ -122,7 +140,8 @@ the kit's DRC deck.
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | Synthesis and the OpenROAD Tcl flow |
 | `scripts/` | The project's own checks, hand-off views, pictures and feed points |
-| `signoff/` | Sign-off configuration, locked limits, feed points |
+| `eco/` | One folder for each release after 1.0: patches, ECO script, make file, faults, notes |
+| `signoff/` | Sign-off configuration of each release, locked limits, feed points, release hashes |
 | `doc/` | Specification, interface, unit page, review table, kit port, integration notes, pin placement |
 | `runs/` | Records of the runs that decided something |
 
@@ -132,11 +151,6 @@ Nothing that sign-off judges is open, and `signoff/pending` holds no row.
 The items below are what sign-off does not judge or judges only in part, and
 what the runs left.
 
-- The RTL change of release 1.1 was made in the tree, and the start
-  database is rebuilt from an archive of the release 1.0 commit; one sign-off
-  configuration holds the `[frozen]` table. The requirements' ECO paragraph
-  asks for the change as a patch in `eco/` applied to a copy, with a sign-off
-  configuration of its own. That arrangement was not built.
 - New cells are kept clear of the clock nets' Metal2 shapes so that their pins
   stay reachable while the clock wiring is held fixed; a later ECO round's
   cells go through the same rule, which can take a cell up to about 20 um
