@@ -86,7 +86,7 @@ checks-1_0: release-hash-1_0 synth-sky130
 	$(MAKE) --no-print-directory -f scripts/release_1_0.mk release-checks FLOW_THREADS=$(CHECK_THREADS) \
 	  > $(RELEASE_LOGS)/checks-1_0.log 2>&1 || touch $(RELEASE_LOGS)/checks-1_0.failed
 	$(MAKE) --no-print-directory release-hash-bad >> $(RELEASE_LOGS)/checks-1_0.log 2>&1 || touch $(RELEASE_LOGS)/checks-1_0.failed
-checks-1_1: release-hash-1_1 | sign-1_1
+checks-1_1: release-hash-1_1
 	@mkdir -p $(RELEASE_LOGS); rm -f $(RELEASE_LOGS)/checks-1_1.failed
 	$(call copy_make,1_1) release-checks START_BUILD=$(TREE)/$(FLOW_BUILD) FLOW_THREADS=$(CHECK_THREADS) \
 	  > $(RELEASE_LOGS)/checks-1_1.log 2>&1 || touch $(RELEASE_LOGS)/checks-1_1.failed
