@@ -5,6 +5,9 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
+# Pin the flow's thread count, as the tree's make does
+RUN_OPENROAD = FLOW_THREADS=8 $(OPENROAD) -no_init -exit
+
 # The final database of release 1.0, which the checks read
 FINAL       := $(FLOW_BUILD)/6_final
 FINAL_ODB   := $(FINAL).odb
