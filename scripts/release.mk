@@ -22,12 +22,12 @@ R1_1_SYNTH := $(R1_1_SRC)/build/cleavers_cs/1_synth.v
 copy_make = $(MAKE) --no-print-directory -C build/eco_$(1)/src -f eco/$(1)/release.mk \
   FLOW_THREADS=$(RELEASE_THREADS) SIGNOFF_PARASITICS=$(TREE)/build/signoff/cleavers_cs_$(1)/parasitics
 
-.PHONY: release-copy-1_1 eco-1_1 release-hash-1_0 release-hash-1_1 release-hash-bad \
+.PHONY: release-copy-1_1 release-copy-1_2 eco-1_1 release-hash-1_0 release-hash-1_1 release-hash-bad \
         patch-apply-check patch-apply-check-bad signoff sign-1_0 sign-1_1 checks-1_0 checks-1_1 \
         handoff handoff-readback-bad picture-final landing
 
 # Patched copy of the tree for a release
-release-copy-%: FORCE
+release-copy-1_1 release-copy-1_2: release-copy-%: FORCE
 	@scripts/release_copy.sh $*
 
 # Release 1.1 on the release 1.0 database
