@@ -43,6 +43,7 @@ Release 1.0, ``071bc56``     final      +0.341            +0.019 (fast)         
 Release 1.1, ``264db64``     ECO final  +0.336            +0.018 (fast)            0 (deck)   852,851 um2 cells release 1.1
 Clocks held, first trial     ECO route                                     24 (it. 11)                  release 1.1
 Release 1.1, ``7fc96b4``     ECO final  +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release 1.1
+1.0 and 1.1 from ``eco/``    final      +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release folders
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
 The DRC column is the router's own count, or sign-off's routing markers on
