@@ -285,6 +285,27 @@ release 1.0 tree, and from interface revision 3.
        the fault inside it, and the unit checks run in the copy, on its RTL.
      - ``faults`` in the sign-off runs of ``cleavers_cs_1_1`` and
        ``cleavers_cs_1_2``, each entry failing its named check.
+   * - R27
+     - medium
+     - The decided bit is formed when a candidate's payload word 0 is pushed
+       into the report queue, and the push waits for room. With ``rpt_ready``
+       held low, one candidate is queued under the old MARGIN, a write
+       completes, and the next candidate is pushed under the new value,
+       though both leave the port after the write. A rule stated for the
+       cycle of the comparison gives a bench at the ports nothing to check.
+     - The interface page gives the rule at the ports: a write accepted
+       before STATUS shows phase 3 applies to all eight candidates, and in
+       phase 3 a candidate not yet reported may carry either value, with both
+       costs in its payload word 2. Inside ``confirm`` the decision uses
+       MARGIN as it is in the push cycle, and a write in that cycle takes
+       effect from the next.
+     - Bench run ``margin`` (a write in the dwell against the model's words,
+       and a write in confirmation with the report link held after three
+       candidates), and unit check ``make unit-margin``
+       (``tests/unit_margin_tb.sv``) with ``make unit-margin-bad``, which
+       plants a decision that reads MARGIN one cycle late and must fail. The
+       report-stream comparison writes MARGIN in the dwell, and its ``-bad``
+       twin leaves the write out.
 
 Of the covering tests and runs, these have passed: the bench runs for R1, R3,
 R4, R13, R14, R15 and R16, the workload figure and the bench at three, four
@@ -312,3 +333,13 @@ against the patch's 498, and the setup and hold of touched and untouched
 endpoints are in the release record. R22: the start database matched the
 committed hash, and ``start-check-bad`` failed on a wrong hash and a
 missing commit.
+
+The tests for R27 ran on the interface revision 3 RTL before its commit, and
+no routed netlist of release 1.2 existed yet. The bench (sign-off run with
+``--only lock,design,bench``) passed 16 of 16 items. In its ``margin`` run,
+rank 3 left the port after the write in confirmation with the old decision and
+ranks 5 and 7 with the new one. The unit check passed its 34 checks and failed
+on the late read of MARGIN. The report-stream comparison gave the model's 345
+words, with the decided bits of ranks 2 and 7 cleared by the write, on the
+sky130 reference netlist against the IHP synthesized netlist and against the
+RTL. Without the write it failed on those two words alone.

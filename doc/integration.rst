@@ -13,10 +13,10 @@ side. The ports, registers and packets are given in the interface page, and
 the search and the physical plan in the specification.
 
 You build the block into the chip from the views that ``make handoff``
-writes. Apart from the release 1.1 section below, the figures on this page
-come from three runs on the release 1.0 database, named in the tables as
-follows. The release 1.1 run record gives the same figures for the 1.1
-database.
+writes, which come from the newest release, 1.2. Apart from the release 1.2
+and 1.1 sections below, the figures on this page come from three runs on the
+release 1.0 database, named in the tables as follows. The run records of
+releases 1.1 and 1.2 give the same figures for their databases.
 
 ============ ===================================================================
 Run          Command and database
@@ -32,6 +32,41 @@ Clock report ``make clock-report`` on the same database, with the hand-off
 Release 1.0 (commit ``071bc56``), built from a clean checkout, gave the same
 final database and the same figures, and its release run of the sign-off
 command passed.
+
+Release 1.2
+-----------
+
+Release 1.2 carries interface revision 3, in which a WRITE_REG to MARGIN
+(0x07) is taken at any time, a search running or not, and the ID register
+reads version ``0x03``. The interface page gives the rule for a write during
+confirmation. The change was made in metal alone on the release 1.1 layout:
+eight spare cells of release 1.1 are connected where they stand, and no cell
+is added, removed, moved or resized. You can therefore replace the release 1.1
+views without touching the floorplan or the base-layer masks.
+
+=============================== ===============================================
+View or property                Release 1.2 against release 1.1
+=============================== ===============================================
+Outline, ports, pin positions   The same (sign-off ``frozen`` check)
+Cells, fill and base layers     The same cells in the same places, fill
+                                included (sign-off ``frozen`` check, item
+                                ``base_layers``)
+Masks that change               Metal1 to Metal4 and Via1 to Via3 only;
+                                Metal5, TopMetal1, Via4 and TopVia1 keep every
+                                shape (sign-off ``frozen`` check, items
+                                ``layer``)
+Wiring                          Only the 21 nets that the patch touches and 9
+                                nets released over spare pins are rerouted;
+                                every other net, each clock net included,
+                                keeps its wires (``make net-wiring``)
+Netlist, GDS, SPEF, Liberty     New, from the release 1.2 database
+LEF abstract                    Rewritten from the 1.2 database, with the same
+                                size, pins and obstructions
+ID register                     Version field ``0x03``
+Spare cells                     8 of the 912 now in use, in clusters 33, 44
+                                and 45 near the command link; 904 left, listed
+                                on the spare cell page
+=============================== ===============================================
 
 Release 1.1
 -----------

@@ -126,7 +126,7 @@ Code Cause
 1    Unknown opcode
 2    Wrong length for the opcode
 3    Argument out of range (register address above 0x0A, chip position 6,400 or above)
-4    Busy: WRITE_REG to 0x01 to 0x07, WRITE_CODE or START while a search runs
+4    Busy: WRITE_REG to 0x01 to 0x06, WRITE_CODE or START while a search runs
 5    Write to a read-only register: WRITE_REG to ID (0x00) or SAMPLE_COUNT (0x0A)
 6    START with an invalid configuration (see the register table)
 7    START too late: ``T`` is less than two samples ahead of SAMPLE_COUNT
@@ -138,14 +138,14 @@ Registers
 ======= ================ ==== ================== ========= ====================================================
 Address Name             Bits Access             Reset     Function
 ======= ================ ==== ================== ========= ====================================================
-0x00    ID               32   read only          see below ``0x4353``, version ``0x02``, LANES in bits [7:0]
+0x00    ID               32   read only          see below ``0x4353``, version ``0x03``, LANES in bits [7:0]
 0x01    SUBFRAME_CHIPS   13   read, write        6400      Subframe period ``P`` in chips, 256 to 6400
 0x02    WINDOW_START     13   read, write        0         First chip position ``ws`` of the search window
 0x03    WINDOW_CHIPS     13   read, write        6400      Window length ``wl``, 128 or more, ``ws + wl <= P``
 0x04    DWELL            4    read, write        4         Dwell subframes ``D``, 1 to 15
 0x05    LEAK             3    read, write        3         Leak shift ``L``
 0x06    CARRIER_STEP     6    read, write        0         Carrier phase step ``Delta`` per subframe, 2 pi / 64 units
-0x07    MARGIN           8    read, write        8         Decision margin
+0x07    MARGIN           8    read, write        8         Decision margin, written at any time
 0x08    STATUS           32   read, write clears 0         Search state and overflow count (see below)
 0x09    SAMPLE_CYCLES    8    read, write clears 0         Largest number of core cycles spent on one sample
 0x0A    SAMPLE_COUNT     32   read only          0         Samples taken into the window since the last reset
@@ -154,7 +154,10 @@ Address Name             Bits Access             Reset     Function
 A write stores the low bits of the value that the register holds. The
 configuration is checked at START, and a START with ``P`` outside 256 to 6400,
 ``wl`` below 128, ``ws + wl`` above ``P`` or ``D`` of 0 is refused with error 6.
-Registers 0x01 to 0x07 can be written only while no search runs.
+Registers 0x01 to 0x06 can be written only while no search runs. MARGIN takes
+a write at any time, whether a search runs or not, and sends no response. The
+candidates that a MARGIN write during a search reaches are given under
+"Requests that meet".
 
 STATUS holds bit 0 running, bits [2:1] the phase of the search (0 waiting for
 ``T``, 1 dwell, 2 capture, 3 confirmation and report), and bits [15:8] the
@@ -170,16 +173,34 @@ next sample to be processed sets it again. Neither clear writes any other
 register or disturbs a running search. Writes to ID and SAMPLE_COUNT are
 refused with error 5.
 
-Revision 2
-~~~~~~~~~~
+Revisions
+~~~~~~~~~
+
+The version field of ID (bits [15:8]) gives the interface revision.
+
+======== ========== ======= ==============================================================
+Revision ID version Release Change from the revision before
+======== ========== ======= ==============================================================
+1        ``0x01``   1.0     First issue
+2        ``0x02``   1.1     WRITE_REG to STATUS or SAMPLE_CYCLES is a clear, at any time
+3        ``0x03``   1.2     WRITE_REG to MARGIN is accepted while a search runs
+======== ========== ======= ==============================================================
 
 The DSP software logs the overflow count and SAMPLE_CYCLES once per search and
 must then clear them. In revision 1 both registers were read only, and only a
 core reset cleared them, which also clears the configuration and the code
 table. Revision 2 makes a write to either register a clear, accepted even
-during a search, and raises the version field of ID from ``0x01`` to ``0x02``.
-Everything else is as in revision 1. Check the version field before you rely
-on the clears, because a revision 1 block refuses both writes with error 5.
+during a search.
+
+Revision 3 lets you change MARGIN while a search runs. Everything else is as
+in revision 2: a WRITE_REG to 0x01 to 0x06 during a search is still refused
+with error 4, writes to ID and SAMPLE_COUNT still give error 5, and the clears
+of STATUS and SAMPLE_CYCLES are unchanged.
+
+Read the version field before you rely on either change. A revision 1 block
+refuses both clears with error 5. A revision 2 block (version ``0x02``) refuses
+a MARGIN write during a search with error 4 and keeps the old value, while a
+revision 3 block (version ``0x03``) takes it with no response.
 
 Sample numbers
 --------------
@@ -200,9 +221,30 @@ Command bin read against a bin read-modify-write
     value is always a whole bin from one of those two states.
 
 Configuration write during a search
-    A write to 0x01 to 0x07 is refused with error 4. The register keeps its
-    value and the search goes on. READ_REG is answered at any time, and the
-    clears of STATUS and SAMPLE_CYCLES are accepted at any time.
+    A write to 0x01 to 0x06 is refused with error 4. The register keeps its
+    value and the search goes on. READ_REG is answered at any time, and
+    MARGIN writes and the clears of STATUS and SAMPLE_CYCLES are accepted at
+    any time.
+
+MARGIN write during a search
+    A write is accepted on the edge that takes its payload word. A MARGIN
+    write accepted before STATUS shows phase 3 (confirmation and report)
+    applies to all eight candidates of that search.
+
+    During phase 3 either the old or the new value may apply to each
+    candidate not yet reported. A candidate's decision enters the report
+    queue with its payload word 0, and only when the queue has room, so
+    under back-pressure a candidate can be decided under the old value and
+    still leave the port after the write, while a later one carries the new
+    value. A candidate whose payload word 0 was taken at the port before the
+    write was accepted always carries the old value.
+
+    Payload word 2 of every CANDIDATE report carries the two costs, the best
+    in bits [15:8] and the second-best in bits [23:16]. The candidate is
+    decided under a margin ``M`` when the second-best cost minus the best is
+    at least ``M``, so you can apply your own margin to any report whatever
+    value the block used. To have a new value reach every candidate, write it
+    before phase 3.
 
 STATUS clear against a sample FIFO overflow
     The clear takes effect at one ``core_clk`` edge, called the clear's edge

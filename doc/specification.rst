@@ -10,7 +10,7 @@ single-port SRAMs, built in IHP SG13G2. The sky130 build of the same RTL is the
 reference and is synthesized only.
 
 The ports, registers and packets are given in the interface page, at
-interface revision 2. This page gives the search, its arithmetic to the bit,
+interface revision 3. This page gives the search, its arithmetic to the bit,
 the units, and the physical plan.
 
 Search
@@ -154,6 +154,14 @@ Each candidate ``i`` with code ``q`` is confirmed from its four windows
    64 - x mod 64)``. The best hypothesis has the lowest cost, the lowest ``h``
    on a tie. The decision is made when the lowest cost among the other seven
    is at least MARGIN above the best.
+
+Inside ``confirm`` the decided bit is combinational: the difference of the
+second-best and the best cost is compared with MARGIN as it is in the cycle in
+which the candidate's payload word 0, which holds the bit, is pushed into the
+report queue. A MARGIN write whose register update falls in that cycle takes
+effect from the next cycle, so that candidate is decided under the old value.
+The push waits for room in the queue, which is why the interface page allows
+either value for a candidate not yet reported when a write arrives in phase 3.
 
 ``COS(t)`` is ``Z(t)`` for ``t`` in 0 to 16, ``-Z(32 - t)`` for 16 to 32,
 ``-Z(t - 32)`` for 32 to 48 and ``Z(64 - t)`` for 48 to 63, and
@@ -420,9 +428,17 @@ Run               Case         Checks
                                with samples paused and in confirmation, and SAMPLE_CYCLES with
                                samples paused, then set again by the next sample. Both are
                                cleared again while idle. All eleven registers are read before
-                               and after each clear, and writes to ID, SAMPLE_COUNT, MARGIN
-                               and SUBFRAME_CHIPS during the search are refused
-``search``        random_1, 2  Random configurations; random_2 starts before slot 127 fills
+                               and after each clear, and writes to ID, SAMPLE_COUNT,
+                               CARRIER_STEP and SUBFRAME_CHIPS during the search are refused
+``search``        random_1     Random configuration
+``margin``        random_2     A random configuration that starts before slot 127 fills, with
+                               the same checks as ``search``. In the dwell, writes to 0x01 to
+                               0x06 are refused with error 4 and all eleven registers read the
+                               same before and after, then a MARGIN write gives the model's
+                               decided bits. In confirmation the report link is held after
+                               three candidates and MARGIN is written again, and each later
+                               candidate must carry the decision of the old or the new value
+                               for its own costs (finding R27)
 ``reset_core``    normal       Core reset alone, mid-traffic, at each offset of a transfer
 ``reset_sample``  normal       Sample reset alone, the same way, and during a search;
                                sample bursts that overflow the FIFO when idle, in the
@@ -430,8 +446,9 @@ Run               Case         Checks
 ``reset_both``    random_1     Both resets from random states and offsets
 ``link``                       Malformed and unknown commands, refused writes to ID and
                                SAMPLE_COUNT, clears accepted, back-pressure, busy
-                               refusals, refused CARRIER_STEP writes right after an
-                               accepted command, a core reset after each word of a packet
+                               refusals of 0x01 to 0x06, MARGIN written during a search,
+                               refused CARRIER_STEP writes right after an accepted command,
+                               a core reset after each word of a packet
 ``binread``       normal       Bin reads that meet read-modify-writes
 ``search``        r1_decay     Finding R1
 ``search``        quadruple    Findings R4 and R13, every shift of S1 and S2
@@ -440,6 +457,15 @@ Run               Case         Checks
 
 ``tests/run_lanes.sh`` runs the bench at three, four and five lanes (finding
 R6).
+
+Two unit checks reach meets in one cycle that the ports cannot place. ``make
+unit-clear`` drives each clear of STATUS and SAMPLE_CYCLES into the cycle of
+the event that sets its register (finding R18). ``make unit-margin`` runs
+``cmd_link`` and ``confirm`` together and puts the MARGIN register update one
+cycle ahead of the push of a candidate's payload word 0, in the same cycle,
+and one cycle after it. The decided bit must follow the new value in the
+first case and the old one in the other two, and the next candidate must take
+the new value (finding R27).
 
 ``make signoff`` runs the project's own checks after the sign-off command:
 
@@ -454,7 +480,10 @@ Check                   What it shows
                         pin edges of the final database
 ``check-topmetal2``     No TopMetal2 shape in the GDS
 ``port-compare``        Bit-identical report streams of the sky130 synthesized netlist and
-                        the routed IHP netlist over a 128-chip window (finding R9)
+                        the routed IHP netlist over a 128-chip window (finding R9), with a
+                        MARGIN write in the dwell that clears decided bits (finding R27)
+``unit-clear``          Each clear against its event in one cycle, as above
+``unit-margin``         A MARGIN write against the push of a decided bit, as above
 ``remap-check``         Every sky130 memory and clock-gate instance has exactly its listed
                         IHP replacement
 ======================= =====================================================================
@@ -479,3 +508,10 @@ to ``cmd_link`` (the decode of the two clears and the ID version),
 ``search_ctrl`` (the overflow count) and ``corr_sched`` (SAMPLE_CYCLES), and the
 interface page gives its rules and the outcome of each clear against the event
 that sets its register.
+
+Interface revision 3 lets the DSP software write MARGIN while a search runs.
+It is made for release 1.2 as a metal-only ECO on the release 1.1 layout, with
+the spare cells. The change is confined to ``cmd_link``, whose busy decode no
+longer refuses a WRITE_REG to 0x07 and whose ID version becomes ``0x03``.
+``confirm`` is unchanged, and the section on confirmation gives the cycle in
+which its decision reads MARGIN.

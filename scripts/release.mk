@@ -1,7 +1,7 @@
 # Releases after 1.0, each an ECO built in a patched copy of the tree
 
 TREE            := $(CURDIR)
-NEWEST          := 1_1
+NEWEST          := 1_2
 SIGNOFF_JOBS    ?= 6
 CHECK_THREADS   ?= 3
 RELEASE_LOGS    := build/release_logs
@@ -17,13 +17,16 @@ R1_0_ODB   := $(FLOW_BUILD)/6_final.odb
 R1_1_SRC   := build/eco_1_1/src
 R1_1_ODB   := $(R1_1_SRC)/build/eco_1_1/cleavers_cs_1_1.odb
 R1_1_SYNTH := $(R1_1_SRC)/build/cleavers_cs/1_synth.v
+R1_2_SRC   := build/eco_1_2/src
+R1_2_ODB   := $(R1_2_SRC)/build/eco_1_2/cleavers_cs_1_2.odb
 
 # Make inside a release's copy: release, then targets and variables
 copy_make = $(MAKE) --no-print-directory -C build/eco_$(1)/src -f eco/$(1)/release.mk \
   FLOW_THREADS=$(RELEASE_THREADS) SIGNOFF_PARASITICS=$(TREE)/build/signoff/cleavers_cs_$(1)/parasitics
 
-.PHONY: release-copy-1_1 release-copy-1_2 eco-1_1 release-hash-1_0 release-hash-1_1 release-hash-bad \
-        patch-apply-check patch-apply-check-bad signoff sign-1_0 sign-1_1 checks-1_0 checks-1_1 \
+.PHONY: release-copy-1_1 release-copy-1_2 eco-1_1 eco-1_2 release-hash-1_0 release-hash-1_1 release-hash-1_2 \
+        release-hash-bad patch-apply-check patch-apply-check-bad signoff sign-1_0 sign-1_1 sign-1_2 \
+        checks-1_0 checks-1_1 checks-1_2 \
         handoff handoff-readback-bad picture-final landing
 
 # Patched copy of the tree for a release
@@ -34,11 +37,18 @@ release-copy-1_1 release-copy-1_2: release-copy-%: FORCE
 eco-1_1: finish release-copy-1_1
 	$(call copy_make,1_1) release START_BUILD=$(TREE)/$(FLOW_BUILD)
 
+# Release 1.2 on the release 1.1 database
+eco-1_2: eco-1_1 release-copy-1_2
+	$(call copy_make,1_2) release START_BUILD=$(TREE)/$(FLOW_BUILD) START_DB=$(TREE)/$(R1_1_ODB) \
+	  START_SYNTH=$(TREE)/$(R1_1_SYNTH)
+
 # Each rebuilt database must be the recorded one
 release-hash-1_0: finish
 	scripts/release_hash.sh $(R1_0_ODB) signoff/release_1_0.sha256
 release-hash-1_1: eco-1_1
 	scripts/release_hash.sh $(R1_1_ODB) signoff/release_1_1.sha256
+release-hash-1_2: eco-1_2
+	scripts/release_hash.sh $(R1_2_ODB) signoff/release_1_2.sha256
 
 # A wrong hash and a missing database must both fail
 release-hash-bad: finish
@@ -79,6 +89,10 @@ sign-1_1: release-hash-1_1 | sign-1_0
 	@mkdir -p $(RELEASE_LOGS); rm -f $(RELEASE_LOGS)/sign-1_1.failed
 	$(SIGNOFF) run signoff/cleavers_cs_1_1.toml -j $(SIGNOFF_JOBS) --record > $(RELEASE_LOGS)/sign-1_1.log 2>&1 || touch $(RELEASE_LOGS)/sign-1_1.failed
 	@tail -3 $(RELEASE_LOGS)/sign-1_1.log
+sign-1_2: release-hash-1_2 | sign-1_1
+	@mkdir -p $(RELEASE_LOGS); rm -f $(RELEASE_LOGS)/sign-1_2.failed
+	$(SIGNOFF) run signoff/cleavers_cs_1_2.toml -j $(SIGNOFF_JOBS) --record > $(RELEASE_LOGS)/sign-1_2.log 2>&1 || touch $(RELEASE_LOGS)/sign-1_2.failed
+	@tail -3 $(RELEASE_LOGS)/sign-1_2.log
 
 # Each release's own checks, in its own build folder
 checks-1_0: release-hash-1_0 synth-sky130
@@ -90,13 +104,18 @@ checks-1_1: release-hash-1_1
 	@mkdir -p $(RELEASE_LOGS); rm -f $(RELEASE_LOGS)/checks-1_1.failed
 	$(call copy_make,1_1) release-checks START_BUILD=$(TREE)/$(FLOW_BUILD) FLOW_THREADS=$(CHECK_THREADS) \
 	  > $(RELEASE_LOGS)/checks-1_1.log 2>&1 || touch $(RELEASE_LOGS)/checks-1_1.failed
+checks-1_2: release-hash-1_2
+	@mkdir -p $(RELEASE_LOGS); rm -f $(RELEASE_LOGS)/checks-1_2.failed
+	$(call copy_make,1_2) release-checks START_BUILD=$(TREE)/$(FLOW_BUILD) START_DB=$(TREE)/$(R1_1_ODB) \
+	  START_SYNTH=$(TREE)/$(R1_1_SYNTH) FLOW_THREADS=$(CHECK_THREADS) \
+	  > $(RELEASE_LOGS)/checks-1_2.log 2>&1 || touch $(RELEASE_LOGS)/checks-1_2.failed
 
 # Every release, every sign-off run and every release's own checks
 signoff:
 	@mkdir -p $(RELEASE_LOGS)
-	-$(MAKE) --no-print-directory -j 3 sign-1_0 checks-1_0 sign-1_1 checks-1_1
+	-$(MAKE) --no-print-directory -j 3 sign-1_0 checks-1_0 sign-1_1 checks-1_1 sign-1_2 checks-1_2
 	@status=0; \
-	for step in sign-1_0 checks-1_0 sign-1_1 checks-1_1; do \
+	for step in sign-1_0 checks-1_0 sign-1_1 checks-1_1 sign-1_2 checks-1_2; do \
 	  if [ ! -f $(RELEASE_LOGS)/$$step.log ]; then echo "signoff: $$step did not run"; status=1; \
 	  elif [ -f $(RELEASE_LOGS)/$$step.failed ]; then echo "signoff: $$step FAILED, log in $(RELEASE_LOGS)/$$step.log"; status=1; \
 	  else echo "signoff: $$step passed"; fi; \
@@ -105,19 +124,20 @@ signoff:
 	exit $$status
 
 # Hand-off views of the newest release, read back
+NEWEST_VARS := START_BUILD=$(TREE)/$(FLOW_BUILD) START_DB=$(TREE)/$(R1_1_ODB) START_SYNTH=$(TREE)/$(R1_1_SYNTH)
 handoff: eco-$(NEWEST)
-	$(call copy_make,$(NEWEST)) handoff
+	$(call copy_make,$(NEWEST)) handoff $(NEWEST_VARS)
 handoff-readback-bad: eco-$(NEWEST)
-	$(call copy_make,$(NEWEST)) handoff-readback-bad
+	$(call copy_make,$(NEWEST)) handoff-readback-bad $(NEWEST_VARS)
 
 # Layout picture of the newest release, committed under runs/
 picture-final: eco-$(NEWEST)
-	$(call copy_make,$(NEWEST)) picture-final PICTURE_OUT=$(TREE)/runs/layout_final.png
+	$(call copy_make,$(NEWEST)) picture-final PICTURE_OUT=$(TREE)/runs/layout_final.png $(NEWEST_VARS)
 
 # Landing checks: the newest release's function, every patch, the tree's placement
 landing: patch-apply-check patch-apply-check-bad release-copy-$(NEWEST)
 	$(SIGNOFF) run signoff/cleavers_cs_$(NEWEST).toml --only lock,design,bench,coverage,mutants --out build/signoff_landing -j 8
-	$(call copy_make,$(NEWEST)) unit-checks
+	$(call copy_make,$(NEWEST)) unit-checks $(NEWEST_VARS)
 	$(MAKE) --no-print-directory place
 	$(SIGNOFF) run signoff/cleavers_cs.toml --early $(FLOW_BUILD)/3_place.odb -j $(FLOW_THREADS)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad

@@ -12,6 +12,7 @@ include scripts/clock.mk
 include scripts/handoff.mk
 include scripts/unit.mk
 include scripts/wiring.mk
+SPARE_PAGE := eco/1_1/spare_cells.rst
 include scripts/spare.mk
 include scripts/eco_timing.mk
 

@@ -1,0 +1,164 @@
+include = ["signoff/cleavers_cs.limits.toml", "signoff/cleavers_cs.power.toml", "signoff/cleavers_cs_1_2.frozen.toml"]
+name = "cleavers_cs_1_2"
+design = "build/eco_1_2/design.json"
+
+# Release 1.2 is the release 1.1 layout with a metal-only patch on its spare
+# cells, built in the tree's copy with the patches of releases 1.1 and 1.2
+# (make eco-1_2). The design file, which points into that copy, is written
+# with it. The frozen table and the goals on the frozen figures are generated
+# from the ECO's lists of touched and released nets.
+[vars]
+src = "build/eco_1_2/src"
+build = "build/eco_1_2/src/build/cleavers_cs"
+final = "build/eco_1_2/src/build/eco_1_2/cleavers_cs_1_2"
+start = "build/eco_1_1/src/build/eco_1_1/cleavers_cs_1_1"
+
+[files]
+synth = "$build/1_synth.v"
+odb = "$final.odb"
+gds = "$final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cleavers_cs.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cleavers_cs_shift.sdc"]
+
+# Scan ports: a quarter of the period for the tester on each side
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Functional ports keep their budgets in the shift mode
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 17.0]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+# Drivers and loads of the chip's logic around the block
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan, stitched at placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops and stitches eight chains by location after synthesis"
+
+# Clock-domain crossings, all in the sample FIFO and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_fifo.overflow_toggle", "u_smp_fifo.read_gray", "u_smp_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers and the overflow toggle, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_fifo.entries"]
+to = ["u_smp_window.slots"]
+reason = "FIFO words are read only at entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_sample_reset_sync.stage1", "u_sample_reset_sync.stage2"]
+reason = "the core reset is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n"]
+modes = ["func"]
+to = ["u_sample_reset_sync.stage1", "u_sample_reset_sync.stage2", "u_sample_reset_request_sync.stage1"]
+reason = "the sample reset is released through a sample_clk synchronizer and reaches the core only as a synchronized request"
+
+# Faults in the revision 3 logic
+# Each build step makes the release's copy with the fault planted in it.
+[[fault]]
+name = "margin_refused_busy"
+build = "scripts/release_copy.sh 1_2 eco/1_2/faults/margin_refused_busy.patch"
+fails = "bench"
+
+[[fault]]
+name = "write_06_accepted"
+build = "scripts/release_copy.sh 1_2 eco/1_2/faults/write_06_accepted.patch"
+fails = "bench"
+
+[[fault]]
+name = "margin_write_lost"
+build = "scripts/release_copy.sh 1_2 eco/1_2/faults/margin_write_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "id_version_02"
+build = "scripts/release_copy.sh 1_2 eco/1_2/faults/id_version_02.patch"
+fails = "bench"
+
+# A write in the cycle of the push is out of reach of the ports
+[[fault]]
+name = "push_margin_late"
+build = "scripts/release_copy.sh 1_2 eco/1_2/faults/push_margin_late.patch"
+command = "make --no-print-directory -C build/eco_1_2/src -f eco/1_2/release.mk unit-margin"
+says = "FAIL write one cycle ahead of the push"
+
+# Faults in the revision 2 logic, which release 1.2 keeps
+[[fault]]
+name = "status_clear_lost"
+build = "scripts/release_copy.sh 1_2 eco/1_1/faults/status_clear_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "cycles_clear_lost"
+build = "scripts/release_copy.sh 1_2 eco/1_1/faults/cycles_clear_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "clear_writes_neighbour"
+build = "scripts/release_copy.sh 1_2 eco/1_1/faults/clear_writes_neighbour.patch"
+fails = "bench"
+
+# The revision 2 patch no longer applies to the revision 3 busy decode, so
+# this one is written against it
+[[fault]]
+name = "clear_refused_busy"
+build = "scripts/release_copy.sh 1_2 eco/1_2/faults/clear_refused_busy.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_priority_swapped"
+build = "scripts/release_copy.sh 1_2 eco/1_1/faults/status_priority_swapped.patch"
+command = "make --no-print-directory -C build/eco_1_2/src -f eco/1_2/release.mk unit-clear"
+says = "FAIL overflow and clear in one cycle"
+
+[[fault]]
+name = "cycles_priority_swapped"
+build = "scripts/release_copy.sh 1_2 eco/1_1/faults/cycles_priority_swapped.patch"
+command = "make --no-print-directory -C build/eco_1_2/src -f eco/1_2/release.mk unit-clear"
+says = "FAIL sample_done and clear in one cycle"

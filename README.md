@@ -44,14 +44,17 @@ script, the flow patches that its ECO and final stages need, and its notes.
 |---|---|---|---|
 | 1.0 | `make` | `build/cleavers_cs/6_final.odb` | `signoff/cleavers_cs.toml` (`cleavers_cs`) |
 | 1.1 | `make eco-1_1` | `build/eco_1_1/src/build/eco_1_1/cleavers_cs_1_1.odb` | `signoff/cleavers_cs_1_1.toml` (`cleavers_cs_1_1`) |
+| 1.2 | `make eco-1_2` | `build/eco_1_2/src/build/eco_1_2/cleavers_cs_1_2.odb` | `signoff/cleavers_cs_1_2.toml` (`cleavers_cs_1_2`) |
 
 `make eco-1_1` copies the tree into `build/eco_1_1/src`, applies the patches
 listed in `eco/1_1/series`, synthesizes the copy for IHP and sky130, and runs
-the ECO and final stages there, on the release 1.0 database. Every flow stage
-runs on 8 threads whatever the caller asks, because the router's result
-depends on the thread count and the recorded hashes are of 8-thread builds.
-`make release-hash-1_0` and `make release-hash-1_1` compare each database with
-its committed SHA-256. `make signoff` builds every release in order and runs
+the ECO and final stages there, on the release 1.0 database. `make eco-1_2`
+does the same in `build/eco_1_2/src` with the patches of releases 1.1 and 1.2
+in order, on the release 1.1 database. Every flow stage runs on 8 threads and
+the 1.2 routing on 4, whatever the caller asks, because the router's result
+depends on the thread count and the recorded hashes are of builds at those
+counts. `make release-hash-1_0`, `release-hash-1_1` and `release-hash-1_2`
+compare each database with its committed SHA-256. `make signoff` builds every release in order and runs
 the sign-off command and the release's own checks on each.
 
 ## Targets and results
@@ -98,8 +101,8 @@ on a clean checkout of release 1.1, commit `7fc96b4`
 | Command | What it does |
 |---|---|
 | `make` | Release 1.0 to its final database, netlist, DEF, SPEF and GDS in `build/cleavers_cs` |
-| `make eco-1_1` | Release 1.1 in its patched copy of the tree, `build/eco_1_1/src` |
-| `make release-hash-1_0`, `release-hash-1_1` | Each release database compared with its committed SHA-256 (`release-hash-bad` plants a wrong hash and a missing database) |
+| `make eco-1_1`, `eco-1_2` | Release 1.1 and release 1.2, each in its patched copy of the tree, `build/eco_1_1/src` and `build/eco_1_2/src` |
+| `make release-hash-1_0`, `release-hash-1_1`, `release-hash-1_2` | Each release database compared with its committed SHA-256 (`release-hash-bad` plants a wrong hash and a missing database) |
 | `make signoff` | Every release, the sign-off run of each configuration, and each release's own checks (logs in `build/release_logs`) |
 | `make landing` | The landing checks, as `.ci/run` calls them: every release's patches applied to the tree, lock, design, bench, coverage and mutants on the newest release's configuration and its unit checks, then the tree's flow through placement with the early sign-off run and the floorplan check |
 | `make patch-apply-check`, `patch-apply-check-bad` | Every release's patches applied to the tree in order; a patch with a changed context line must stop the copy |
