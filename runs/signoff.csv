@@ -27,3 +27,17 @@ cleavers_cs_1_1,setup_slack_ns,0.332168
 cleavers_cs_1_1,synth_cells,39985
 cleavers_cs_1_1,timed_endpoints,39963
 cleavers_cs_1_1,wire_length_um,2.93959e+06
+cleavers_cs_1_2,bench_sample_cycles,44
+cleavers_cs_1_2,cell_area_um2,852851
+cleavers_cs_1_2,core_area_um2,4.21809e+06
+cleavers_cs_1_2,die_area_um2,4.30799e+06
+cleavers_cs_1_2,excepted_endpoints,12832
+cleavers_cs_1_2,exceptions,10
+cleavers_cs_1_2,hold_slack_ns,0.017089
+cleavers_cs_1_2,max_delays_ns,48.68
+cleavers_cs_1_2,period_ns,8.68
+cleavers_cs_1_2,power_mw,40.1539
+cleavers_cs_1_2,setup_slack_ns,0.332169
+cleavers_cs_1_2,synth_cells,39912
+cleavers_cs_1_2,timed_endpoints,39963
+cleavers_cs_1_2,wire_length_um,2.94126e+06

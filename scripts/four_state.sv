@@ -51,7 +51,7 @@ module four_state_tb;
   localparam logic [7:0] RPT_SEARCH_END = 8'h91;
   localparam logic [7:0] RPT_ERROR = 8'hE0;
   localparam logic [15:0] REG_ID = 16'h00;
-  localparam logic [15:0] REG_MARGIN = 16'h07;
+  localparam logic [15:0] REG_CARRIER_STEP = 16'h06;
   localparam logic [15:0] REG_SAMPLE_CYCLES = 16'h09;
   localparam logic [15:0] REG_SAMPLE_COUNT = 16'h0A;
   localparam logic [15:0] ERROR_BUSY = 16'd4;
@@ -418,8 +418,9 @@ module four_state_tb;
     next_status = start_sample + STATUS_EVERY;
     for (int number = start_sample; number <= start_sample + ABORT_AT; number++) begin
       wait_sample(number);
+      // CARRIER_STEP is refused during a search in every interface revision
       if (number == start_sample + REFUSED_AT) begin
-        write_reg(REG_MARGIN, MARGIN + 4);
+        write_reg(REG_CARRIER_STEP, 1);
         expected_words += 2;
       end
       if (number == start_sample + EARLY_BINS_AT) begin
@@ -465,8 +466,8 @@ module four_state_tb;
       bad_framing++;
     end
     if (errors_seen != 1 || error_packet[0] !== {RPT_ERROR, 8'd1, ERROR_BUSY} ||
-        error_packet[1] !== {OP_WRITE_REG, 8'd1, REG_MARGIN}) begin
-      $display("four_state: FAIL, %0d ERROR reports, only the refused MARGIN write may give one", errors_seen);
+        error_packet[1] !== {OP_WRITE_REG, 8'd1, REG_CARRIER_STEP}) begin
+      $display("four_state: FAIL, %0d ERROR reports, only the refused CARRIER_STEP write may give one", errors_seen);
       bad_framing++;
     end
     $display("four_state: %0d core cycles judged after release, %0d with an unknown output, %0d unknown report words",

@@ -41,6 +41,18 @@ foreach inst [$block getInsts] {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     puts $out "eco_mark [expr {$x - 4000}] [expr {$y - 4000}] [expr {$x + 4000}] [expr {$y + 4000}]"
   } elseif {[regexp {^spare_(\d+)_} $name -> cluster]} {
+    # Mark a spare in use, one with an input off its cluster's tie nets
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL"} continue
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {[$net getName] ni [list spare_${cluster}_lo spare_${cluster}_hi]} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        puts $out "used_mark [expr {$x - 7000}] [expr {$y - 7000}] [expr {$x + 7000}] [expr {$y + 7000}]"
+        break
+      }
+    }
     if {[dict exists $clusters $cluster]} {
       lassign [dict get $clusters $cluster] x1 y1 x2 y2
       dict set clusters $cluster [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \

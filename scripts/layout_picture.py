@@ -12,6 +12,7 @@ colors = {
     "u_smp_fifo": 0xff0080, "u_corr_sched": 0x004080, "u_confirm": 0xc00000,
     "u_cmd_link": 0x008080, "u_rpt_link": 0x00ffc0, "u_search_ctrl": 0x808000,
     "u_cand_capture": 0xffff00, "eco_mark": 0xff0000, "spare_mark": 0x000000,
+    "used_mark": 0x000000,
 }
 
 # Draw the shapes, one layer per unit

@@ -441,6 +441,23 @@ foreach endpoint [dict get $mapped endpoints] {
   odb::dbNet_destroy $old
 }
 
+# Stop on a net that the patch takes past the fanout limit of 8
+# Antenna diodes are no load for the limit, and the spare clusters' tie nets,
+# which hold constants, are left out as sign-off leaves them out.
+dict for {net flag} $touched {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set loads -1
+      break
+    }
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    incr loads
+  }
+  if {$loads > 8} { flow_fail "[$net getName] drives $loads inputs after the patch, over the fanout limit of 8" }
+}
+
 # List the cells that the change leaves dead
 # They stay in place with their inputs connected. A cell is dead when every
 # load of its output is a dead cell; registers, memories and spares are never.

@@ -271,7 +271,8 @@ def main():
     # name another gate there, so no name is trusted without a proof. A net
     # that may be rerouted comes first, then one driven by the named cell, its
     # copy from the 1.1 patch, a register output, any other, and a complement
-    # only last.
+    # only last. A net that already drives eight loads, the Liberty fanout
+    # limit, goes after every net with room for one more.
     def rank(old_key, choice):
         bit, inverted = choice
         inst, pin = layout_graph.driver[bit]
@@ -285,7 +286,7 @@ def main():
             order = 2
         else:
             order = 3
-        return (is_avoided(bit), inverted, order, len(layout_graph.loads.get(bit, [])) > 8, inst)
+        return (is_avoided(bit), len(layout_graph.loads.get(bit, [])) >= 8, inverted, order, inst)
 
     resolved = {}
     for bit, entry in sorted(references.items(), key=lambda item: str(item[1]["old"])):
