@@ -55,8 +55,8 @@ Masks that change               Metal1 to Metal4 and Via1 to Via3 only;
                                 Metal5, TopMetal1, Via4 and TopVia1 keep every
                                 shape (sign-off ``frozen`` check, items
                                 ``layer``)
-Wiring                          Only the 21 nets that the patch touches and 9
-                                nets released over spare pins are rerouted;
+Wiring                          Only the 21 nets that the patch touches and
+                                10 nets released over spare pins are rerouted;
                                 every other net, each clock net included,
                                 keeps its wires (``make net-wiring``)
 Netlist, GDS, SPEF, Liberty     New, from the release 1.2 database

@@ -32,7 +32,9 @@ power-sources-check: $(FINAL_ODB)
 	  echo "power-sources-check: the committed feed points match the final database"
 
 # The release's own checks, each with its planted fault
+# They run one at a time, because the comparison and its -bad twins share one
+# work folder.
 RELEASE_CHECKS := power-sources-check own-checks own-checks-bad antenna-strict antenna-strict-bad \
   clock-report clock-report-bad port-compare port-compare-bad remap-check remap-check-bad
 release-checks:
-	$(MAKE) -f scripts/release_1_0.mk -k $(RELEASE_CHECKS)
+	$(MAKE) -j1 -f scripts/release_1_0.mk -k $(RELEASE_CHECKS)

@@ -36,12 +36,14 @@ power-sources-check: $(FINAL_ODB)
 	  echo "power-sources-check: the committed feed points match the final database"
 
 # The release's own checks, each with its planted fault
+# They run one at a time, because the comparison and its -bad twins share one
+# work folder.
 RELEASE_CHECKS := frozen-table-check frozen-table-check-bad power-sources-check spare-page-check spare-page-check-bad own-checks own-checks-bad \
   antenna-strict antenna-strict-bad clock-report clock-report-bad clock-wiring clock-wiring-bad clock-hold-bad \
   eco-timing-report eco-timing-report-bad unit-clear unit-clear-bad \
   port-compare port-compare-bad port-compare-bad-clear remap-check remap-check-bad
 release-checks:
-	$(MAKE) -f eco/1_1/release.mk -k $(RELEASE_CHECKS)
+	$(MAKE) -j1 -f eco/1_1/release.mk -k $(RELEASE_CHECKS)
 
 # Unit checks on the copy's RTL
 unit-checks: unit-clear unit-clear-bad

@@ -63,10 +63,12 @@ eco12-frozen-table-check: $(ECO_BUILD)/8_2_route.odb
 unit-checks: unit-clear unit-clear-bad unit-margin unit-margin-bad
 
 # The release's own checks, each with its planted fault
+# They run one at a time, because the comparison and its -bad twins share one
+# work folder.
 RELEASE_CHECKS := eco12-proof eco12-proof-bad eco12-frozen-table-check eco12-frozen-table-bad net-wiring net-wiring-bad \
   power-sources-check spare-page-check spare-page-check-bad own-checks own-checks-bad \
   antenna-strict antenna-strict-bad clock-report clock-report-bad clock-wiring clock-wiring-bad \
   eco-timing-report eco-timing-report-bad unit-checks \
   port-compare port-compare-bad port-compare-bad-clear port-compare-bad-margin remap-check remap-check-bad
 release-checks:
-	$(MAKE) -f eco/1_2/release.mk -k $(RELEASE_CHECKS)
+	$(MAKE) -j1 -f eco/1_2/release.mk -k $(RELEASE_CHECKS)

@@ -10,25 +10,28 @@ correlation and the DwPTS phase quadruple. It is one flat block,
 L-shaped outline. The sky130 build of the same RTL is the synthesized
 reference.
 
-![Routed layout of release 1.1](runs/layout_final.png)
+![Routed layout of release 1.2](runs/layout_final.png)
+
+**Release 1.2 is commit `@R12@`.** It carries interface revision 3, in
+which a WRITE_REG to MARGIN is taken at any time, a search running or not,
+and the ID register reads version `0x03`. The change was made in metal alone
+on the release 1.1 layout: 8 spare cells near the command link are connected
+where they stand, no cell is added, removed, moved or resized, the fill is
+unchanged, and only the 21 nets that the patch touches and 10 nets released
+over spare pins are rerouted, on Metal1 to Metal4; every other net keeps its
+wires. @R12RUN@ The record is `runs/10_release_1_2.rst`. The picture above
+is the release 1.2 database (`make picture-final`), with the memories in
+grey, the release 1.1 patch cells as red marks, the spare clusters framed
+and the spares in use as black squares.
 
 **Release 1.1 is commit `7fc96b4`.** It carries interface revision 2, in
 which a WRITE_REG to STATUS or SAMPLE_CYCLES clears that register at any
-time, with a search running or not, and the ID register reads version
-`0x02`. The change was made as a functional ECO on the release 1.0 layout:
-the outline, ports, pins, placement of every 1.0 cell, the clock tree's
-cells and every clock net's wiring are kept, 277 patch cells replace 204
-cells that the change left dead, and 912 spare cells in 76 clusters make
-later fixes possible in metal alone (`doc/spare_cells.rst`). On a clean
-checkout of `7fc96b4`, with an empty build folder, `make signoff` (76
-minutes on 8 threads, 28 of them rebuilding release 1.0 and 8 in the ECO)
-ended `SIGNOFF PASS cleavers_cs: 30 passed`, with goals 2 of 2 and the `frozen` and `faults` checks judged, and every own
-check passed and failed on its plant; `make handoff` read back every view,
-and `signoff run signoff/cleavers_cs.toml --release` ended
-`SIGNOFF PASS cleavers_cs: 31 passed; not applicable: lock, rebuilt,
-levels`. The record is `runs/08_release_1_1.rst`. The picture
-above is the release 1.1 database (`make picture-final`), with the memories
-in grey, the patch cells as red marks and the spare clusters framed.
+time and the ID register reads version `0x02`. It was made as a functional
+ECO on the release 1.0 layout, which kept the outline, ports, pins, the
+placement of every 1.0 cell and the clock wiring, replaced 204 cells with
+277, and added 912 spare cells in 76 clusters (`runs/08_release_1_1.rst`).
+It is now the folder `eco/1_1`, and rebuilt that way it is the same database
+(`runs/09_release_arrangement.rst`).
 
 **Release 1.0 is commit `071bc56`.** The tree holds it: its RTL,
 testbench, constraints, design file, sign-off configuration and every flow
@@ -60,29 +63,31 @@ the sign-off command and the release's own checks on each.
 ## Targets and results
 
 Figures are from the run named (see `runs/`). "Sign-off" is `make signoff`
-on a clean checkout of release 1.1, commit `7fc96b4`
-(`runs/08_release_1_1.rst`); the release 1.0 figures are in
-`runs/07_release.rst`.
+on a clean checkout of release 1.2, commit `@R12@`
+(`runs/10_release_1_2.rst`), whose `cleavers_cs_1_2` run judges the release
+1.2 database; the release 1.1 and 1.0 figures of the same run are in that
+record and in `runs/signoff.csv`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | setup +0.332 ns (slow corner, `func`), hold +0.017 ns (fast corner); on untouched endpoints the largest single loss against release 1.0 is 0.067 ns of setup and 0.095 ns of hold (slow), on endpoints with over 3 ns of slack | sign-off; `eco-timing-report` |
-| Sample clock | 20.48 MHz, asynchronous | crossings 6 of 6 with the four listed crossings; sdc, constrained and exceptions pass in both modes | sign-off |
+| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | setup @SETUP@ ns (slow corner, `func`), hold @HOLD@ ns (fast corner), as in release 1.1; on endpoints that no changed net reaches, the largest loss against release 1.1 is 28.0 ps of setup and 13.6 ps of hold (slow), on endpoints with over 0.79 ns of slack | sign-off; `eco-timing-report` |
+| Sample clock | 20.48 MHz, asynchronous | crossings with the four listed crossings; sdc, constrained and exceptions pass in both modes | sign-off |
 | Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles` goal) | sign-off |
-| Interface revision 2 | STATUS and SAMPLE_CYCLES cleared by WRITE_REG at any time, ID version 0x02 | bench 16 of 16 items (run `clear`); unit check 61 of 61 with both same-cycle meets; 6 of 6 fault entries caught; equivalence of the patched layout with the resynthesized netlist proved | sign-off; `unit-clear` |
-| Size | about 33,000 cells (planning estimate), LANES 3 to 5 | 39,985 cells as synthesized at LANES = 3 (sky130 reference 43,743); 50,803 placed cells in the final database, 912 of them spares | sign-off |
-| ECO | start from release 1.0, ports, pins, outline, placement, clock tree and clock wiring kept | `frozen` 7 of 7: 1,189 cells added (277 patch, 912 spare), 204 removed, 0 resized, 0 moved, 1,200 nets rerouted against 498 touched; all 1,826 clock nets keep their wiring (51,265 shapes identical) | sign-off; `clock-wiring` |
-| Spare cells | clusters about 200 um apart, 1 to 2% of the cell area | 76 clusters of 12 cells, 195 x 200 um grid, 2.02% | `doc/spare_cells.rst` |
+| Interface revision 3 | MARGIN written at any time, 0x01 to 0x06 still refused during a search, ID version 0x03, the port rule for a write in confirmation | bench 16 of 16 items (run `margin`: a write in the dwell against the model's words, a write in confirmation under back-pressure, every refused write); unit check 34 of 34 with the write and the push in one cycle in both orders; @FAULTS@ fault entries caught; equivalence of the patched layout with the resynthesized netlist proved | sign-off; `unit-margin` |
+| Interface revision 2 | STATUS and SAMPLE_CYCLES cleared by WRITE_REG at any time | kept: run `clear`, unit check of the clears (61 checks), the six revision 2 faults planted in the 1.2 copy | sign-off; `unit-clear` |
+| Size | about 33,000 cells (planning estimate), LANES 3 to 5 | @CELLS@ cells as synthesized at LANES = 3; 50,803 placed cells in the final database, 912 of them spares, 8 of those in use | sign-off |
+| Metal-only ECO | start from release 1.1; no cell added, removed, moved or resized; base layers and Metal5, TopMetal1, Via4, TopVia1 unchanged | `frozen` @FROZEN@: 0 cells added, removed, moved or resized, base layers and the four held layers unchanged, @REROUTED@ nets rerouted against 31 listed (21 touched, 10 released); every other net's wiring, every cell and the fill as in release 1.1 (49,582 nets identical) | sign-off; `net-wiring` |
+| Spare cells | clusters about 200 um apart, 1 to 2% of the cell area | 76 clusters of 12 cells, 195 x 200 um grid, 2.02%; 8 in use, 904 left | `doc/spare_cells.rst` |
 | Outline | L, 1.3:1, notch 35% x 40%; bounding box at most 4,310,000 um2 | 2,364.48 x 1,821.96 um bounding box (4.308 mm2, `die_area_um2` goal), notch 828.00 x 729.54 um, unchanged from release 1.0 | sign-off |
-| Clock tree | fanout 8, memory clocks about 0.5 ns early | `clocks` 16 of 16; `core_clk` insertion 2.977 ns mean and 0.776 ns skew at slow; memory `A_CLK` up to 1.31 ns ahead at slow, as in release 1.0 | sign-off; `clock-report` |
+| Clock tree | fanout 8, memory clocks about 0.5 ns early | `clocks` 16 of 16; the cells, places, sinks and wiring of release 1.0's tree; memory `A_CLK` up to 1.31 ns ahead at slow, as in release 1.0 | sign-off; `clock-report` |
 | Electrical | kit limits | slew, capacitance and fanout pass at every corner | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass | sign-off |
-| Static IR drop | 3% per rail | 0.0659% (0.79 mV) at the workload, fed at 328 and 317 assumed TopMetal2 crossings | sign-off `ir` |
-| Power | reported | 40.15 mW on the workload, typical corner | sign-off `power` |
+| Static IR drop | 3% per rail | @IR@ at the workload, fed at 328 and 317 assumed TopMetal2 crossings | sign-off `ir` |
+| Power | reported | @POWER@ mW on the workload, typical corner | sign-off `power` |
 | DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, 0 antenna nets; 0 markers from the kit's antenna deck in its stricter form | sign-off; `antenna-strict` |
-| Port | identical report streams | the model's 345 words from the sky130 and routed IHP netlists, with STATUS and SAMPLE_CYCLES read around their clears; remap table 81 rows | `port-compare`, `remap-check` |
-| Hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC, pin placement | `make handoff` writes every view from the 1.1 database and reads each back, 47 checks | `make handoff` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, goals 2 of 2, `frozen` and `faults` judged | sign-off |
+| Port | identical report streams | the model's @WORDS@ words from the sky130 and routed IHP netlists, with a MARGIN write in the dwell that clears the decided bits of two candidates, and STATUS and SAMPLE_CYCLES read around their clears; remap table 81 rows | `port-compare`, `remap-check` |
+| Hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC, pin placement | `make handoff` writes every view from the 1.2 database and reads each back, @HANDOFF@ checks | `make handoff` |
+| Sign-off | SIGNOFF PASS | @VERDICTS@ | sign-off |
 
 ## Required tools
 
@@ -119,13 +124,19 @@ on a clean checkout of release 1.1, commit `7fc96b4`
 
 Each release's own checks run through its own make file: `make -f
 scripts/release_1_0.mk TARGET` in the tree for release 1.0, and `make -C
-build/eco_1_1/src -f eco/1_1/release.mk TARGET` in the copy for release 1.1.
-Their `release-checks` target runs the list that `make signoff` runs: scan
-shift, four-state run with traffic, final layout, TopMetal2, the strict
-antenna deck, clock report, report-stream comparison and remap table, and the
-feed points; for release 1.1 also the frozen table, the spare cell page, the
-clock wiring and its hold, the ECO timing report and the unit check of the
-clears. Each has a `-bad` twin that plants a fault and must fail.
+build/eco_1_N/src -f eco/1_N/release.mk TARGET` in the copy of a later
+release (the tree's make passes the earlier release's database). Their
+`release-checks` target runs the list that `make signoff` runs: scan shift,
+four-state run with traffic, final layout, TopMetal2, the strict antenna
+deck, clock report, report-stream comparison and remap table, and the feed
+points. Release 1.1 adds its frozen table, spare cell page, clock wiring and
+its hold, the ECO timing report and the unit check of the clears. Release
+1.2 adds the proof of its final netlist against both releases
+(`eco12-proof`), its frozen table, the wiring of every other net, the cells
+and the fill against release 1.1 (`net-wiring`), the spare cell page, the
+clock wiring, the ECO timing report, both unit checks and the comparison
+without the MARGIN write (`port-compare-bad-margin`). Each has a `-bad` twin
+that plants a fault and must fail.
 
 The test command is `make landing`; `.ci/run` calls it. A stage is redone
 when the content of its inputs changes. Every result in `runs/` is rebuilt
@@ -154,20 +165,51 @@ Nothing that sign-off judges is open, and `signoff/pending` holds no row.
 The items below are what sign-off does not judge or judges only in part, and
 what the runs left.
 
-- New cells are kept clear of the clock nets' Metal2 shapes so that their pins
-  stay reachable while the clock wiring is held fixed; a later ECO round's
-  cells go through the same rule, which can take a cell up to about 20 um
-  from where legalization put it (28 of the 277 patch cells moved).
-- No delay-cell round followed the patch, so the 20 ps hold target of the
-  release 1.0 ECO stage does not apply to release 1.1. The worst hold slack
-  is +17 ps at the fast corner, on the release 1.0 scan path that set its
-  +19 ps.
-- The sign-off command allows twelve bench runs. The run `clear` replaced
-  the plain normal search, whose checks (every report word and bin of the
-  normal case) it repeats around its clears.
-- The patch cells were sized by the flow's own rule (next drive strength or a
-  buffer where a gate slews past 0.3 ns, a buffer for fanout over 8), not by
-  the resizer, which stops when the released cells are dont_touch.
+Release 1.2:
+
+- The patch takes 0.81 ns of setup from `response[72]` (1.417 to 0.612 ns
+  at slow) and 0.74 ns from `error_code[2]`, because the spare cells are
+  slower and farther away than the gates they follow. Both keep positive
+  slack, and neither is the worst endpoint of any corner.
+- On endpoints that no changed net reaches, setup fell by up to 28.0 ps and
+  hold by up to 13.6 ps at slow, with unchanged wires; extracted coupling
+  beside the rerouted nets is the likely cause, not traced path by path.
+- The spare choice clears used pins of held Metal1, Via1 and Metal2 wiring
+  by 0.6 um, looking only at nets with a pin within 20 um. A tighter 0.4 um
+  left a spacing fault that 20 router rounds did not clear. Releasing a net
+  in a second routing attempt in the same session left it unrouted in a
+  trial; the release did not need that path.
+- The spare mapping does not weigh placement when it chooses among nets
+  proved equal, and `eco-timing-report` stops on an endpoint that only one
+  database has (a dead cell's freed output would be one; release 1.2 frees
+  none).
+- The bench judges a MARGIN write in confirmation by the port rule, so a
+  block that never applied such a write would pass it; the cycle of the push
+  is judged only by the unit check, whose candidates all have one cost gap.
+  The bench holds the report link for a fixed 5,000 cycles and does not
+  check that the queue filled.
+- The bench run `margin` replaced the search run on `random_2`, whose checks
+  it repeats around its writes, because the sign-off command allows twelve
+  bench runs.
+- The 1.2 routing runs on 4 threads and every other flow stage on 8; each
+  database is repeatable at its own count. A content stamp also hashes its
+  inputs' paths, so the same start database under another path reruns the
+  ECO.
+
+Releases 1.1 and 1.0:
+
+- New cells of release 1.1 are kept clear of the clock nets' Metal2 shapes
+  so that their pins stay reachable while the clock wiring is held fixed,
+  which moved 28 of the 277 patch cells by up to about 20 um.
+- No delay-cell round followed the 1.1 patch, so the 20 ps hold target of
+  the release 1.0 ECO stage does not apply to releases 1.1 and 1.2. The worst
+  hold slack is +17 ps at the fast corner, on the release 1.0 scan path that
+  set its +19 ps.
+- The run `clear` replaced the plain normal search, whose checks it repeats
+  around its clears.
+- The 1.1 patch cells were sized by the flow's own rule (next drive strength
+  or a buffer where a gate slews past 0.3 ns, a buffer for fanout over 8),
+  not by the resizer, which stops when the released cells are dont_touch.
 
 - Size is 39,985 cells as synthesized at three lanes, the smallest setting,
   against the planning estimate of about 33,000. The specification gives the
