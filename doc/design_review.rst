@@ -334,12 +334,22 @@ endpoints are in the release record. R22: the start database matched the
 committed hash, and ``start-check-bad`` failed on a wrong hash and a
 missing commit.
 
-The tests for R27 ran on the interface revision 3 RTL before its commit, and
-no routed netlist of release 1.2 existed yet. The bench (sign-off run with
-``--only lock,design,bench``) passed 16 of 16 items. In its ``margin`` run,
-rank 3 left the port after the write in confirmation with the old decision and
-ranks 5 and 7 with the new one. The unit check passed its 34 checks and failed
-on the late read of MARGIN. The report-stream comparison gave the model's 345
-words, with the decided bits of ranks 2 and 7 cleared by the write, on the
-sky130 reference netlist against the IHP synthesized netlist and against the
-RTL. Without the write it failed on those two words alone.
+The tests for R23 to R27 ran in ``make signoff`` on a clean checkout of
+release 1.2 and in the landing checks (``runs/10_release_1_2.rst``). R23: the
+release 1.0, 1.1 and 1.2 databases rebuilt there equal their committed
+SHA-256 values (``bd0b2719...``, ``7f6b3ec5...``, ``fee6eb8f...``), and
+``release-hash-bad`` failed on a wrong hash and a missing database. R24: the
+ECO's detailed route ended with 0 faults after four rounds, ``frozen`` passed
+11 of 11 items with 0 cells added, removed, moved or resized, and ``make
+net-wiring`` found the wiring of 49,582 nets, every cell and the fill as in
+release 1.1, and failed on each of its six plants. R25: ``make landing`` passed
+on a clean clone in 8 minutes, and the same run on a commit whose release 1.2
+patch had one changed context line stopped at once at the patch check. R26:
+``faults`` passed 6 of 6 in ``cleavers_cs_1_1`` and 11 of 11 in
+``cleavers_cs_1_2``. R27: the bench passed 16 of 16 items with the run
+``margin``, in which rank 3 left the port after the write in confirmation with
+the old decision and ranks 5 and 7 with the new one; the unit check passed its
+34 checks and failed on the late read of MARGIN; the report-stream comparison
+gave the model's 345 words, with the decided bits of ranks 2 and 7 changed by
+the write, from the sky130 reference netlist and the routed release 1.2
+netlist, and failed on those two words alone without the write.

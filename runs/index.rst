@@ -44,6 +44,8 @@ Release 1.1, ``264db64``     ECO final  +0.336            +0.018 (fast)         
 Clocks held, first trial     ECO route                                     24 (it. 11)                  release 1.1
 Release 1.1, ``7fc96b4``     ECO final  +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release 1.1
 1.0 and 1.1 from ``eco/``    final      +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release folders
+Release 1.2, first candidate ECO final  +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release 1.2
+Release 1.2, ``87f609a``     ECO final  +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release 1.2
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
 The DRC column is the router's own count, or sign-off's routing markers on
@@ -51,4 +53,6 @@ the trial rows, or the kit's deck in sign-off on the routed passes; overflow
 is in gcells over capacity after the first global route ("n. p.": not
 printed, as the first routed pass ran it without ``-verbose``; it wrote no
 congestion report file). Sign-off rows give its own slack at the worst
-corner of either mode.
+corner of either mode. The first release 1.2 candidate (``9117031``) met
+timing but failed sign-off's fanout check on one net that its patch had taken
+to nine loads.

@@ -36,8 +36,8 @@ cleavers_cs_1_2,exceptions,10
 cleavers_cs_1_2,hold_slack_ns,0.017089
 cleavers_cs_1_2,max_delays_ns,48.68
 cleavers_cs_1_2,period_ns,8.68
-cleavers_cs_1_2,power_mw,40.1539
+cleavers_cs_1_2,power_mw,40.154
 cleavers_cs_1_2,setup_slack_ns,0.332169
 cleavers_cs_1_2,synth_cells,39912
 cleavers_cs_1_2,timed_endpoints,39963
-cleavers_cs_1_2,wire_length_um,2.94126e+06
+cleavers_cs_1_2,wire_length_um,2.94145e+06

@@ -12,14 +12,22 @@ reference.
 
 ![Routed layout of release 1.2](runs/layout_final.png)
 
-**Release 1.2 is commit `@R12@`.** It carries interface revision 3, in
+**Release 1.2 is commit `87f609a`.** It carries interface revision 3, in
 which a WRITE_REG to MARGIN is taken at any time, a search running or not,
 and the ID register reads version `0x03`. The change was made in metal alone
 on the release 1.1 layout: 8 spare cells near the command link are connected
 where they stand, no cell is added, removed, moved or resized, the fill is
 unchanged, and only the 21 nets that the patch touches and 10 nets released
 over spare pins are rerouted, on Metal1 to Metal4; every other net keeps its
-wires. @R12RUN@ The record is `runs/10_release_1_2.rst`. The picture above
+wires. On a clean checkout of `851a1c8` with an empty build folder, `make signoff` (112
+minutes on 8 threads) rebuilt releases 1.0, 1.1 and 1.2, each equal to its
+committed SHA-256, and ended `SIGNOFF PASS` for `cleavers_cs`,
+`cleavers_cs_1_1` and `cleavers_cs_1_2`. One own check of release 1.2 failed
+there because two checks shared a work folder; `87f609a` runs them one at a
+time, and the release 1.2 checks then passed in the same clone. `make
+handoff` read back every view, and `signoff run signoff/cleavers_cs_1_2.toml
+--release` ended `SIGNOFF PASS cleavers_cs_1_2: 31 passed; not applicable:
+lock, rebuilt, levels`. The record is `runs/10_release_1_2.rst`. The picture above
 is the release 1.2 database (`make picture-final`), with the memories in
 grey, the release 1.1 patch cells as red marks, the spare clusters framed
 and the spares in use as black squares.
@@ -63,31 +71,31 @@ the sign-off command and the release's own checks on each.
 ## Targets and results
 
 Figures are from the run named (see `runs/`). "Sign-off" is `make signoff`
-on a clean checkout of release 1.2, commit `@R12@`
+on a clean checkout of `851a1c8` (release 1.2 is `87f609a`, which changes only how the own checks are scheduled)
 (`runs/10_release_1_2.rst`), whose `cleavers_cs_1_2` run judges the release
 1.2 database; the release 1.1 and 1.0 figures of the same run are in that
 record and in `runs/signoff.csv`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | setup @SETUP@ ns (slow corner, `func`), hold @HOLD@ ns (fast corner), as in release 1.1; on endpoints that no changed net reaches, the largest loss against release 1.1 is 28.0 ps of setup and 13.6 ps of hold (slow), on endpoints with over 0.79 ns of slack | sign-off; `eco-timing-report` |
+| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | setup +0.332 ns (slow corner, `func`), hold +0.017 ns (fast corner), as in release 1.1; on endpoints that no changed net reaches, the largest loss against release 1.1 is 28.0 ps of setup and 13.6 ps of hold (slow), on endpoints with over 0.79 ns of slack | sign-off; `eco-timing-report` |
 | Sample clock | 20.48 MHz, asynchronous | crossings with the four listed crossings; sdc, constrained and exceptions pass in both modes | sign-off |
 | Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles` goal) | sign-off |
-| Interface revision 3 | MARGIN written at any time, 0x01 to 0x06 still refused during a search, ID version 0x03, the port rule for a write in confirmation | bench 16 of 16 items (run `margin`: a write in the dwell against the model's words, a write in confirmation under back-pressure, every refused write); unit check 34 of 34 with the write and the push in one cycle in both orders; @FAULTS@ fault entries caught; equivalence of the patched layout with the resynthesized netlist proved | sign-off; `unit-margin` |
+| Interface revision 3 | MARGIN written at any time, 0x01 to 0x06 still refused during a search, ID version 0x03, the port rule for a write in confirmation | bench 16 of 16 items (run `margin`: a write in the dwell against the model's words, a write in confirmation under back-pressure, every refused write); unit check 34 of 34 with the write and the push in one cycle in both orders; 11 of 11 fault entries caught; equivalence of the patched layout with the resynthesized netlist proved | sign-off; `unit-margin` |
 | Interface revision 2 | STATUS and SAMPLE_CYCLES cleared by WRITE_REG at any time | kept: run `clear`, unit check of the clears (61 checks), the six revision 2 faults planted in the 1.2 copy | sign-off; `unit-clear` |
-| Size | about 33,000 cells (planning estimate), LANES 3 to 5 | @CELLS@ cells as synthesized at LANES = 3; 50,803 placed cells in the final database, 912 of them spares, 8 of those in use | sign-off |
-| Metal-only ECO | start from release 1.1; no cell added, removed, moved or resized; base layers and Metal5, TopMetal1, Via4, TopVia1 unchanged | `frozen` @FROZEN@: 0 cells added, removed, moved or resized, base layers and the four held layers unchanged, @REROUTED@ nets rerouted against 31 listed (21 touched, 10 released); every other net's wiring, every cell and the fill as in release 1.1 (49,582 nets identical) | sign-off; `net-wiring` |
+| Size | about 33,000 cells (planning estimate), LANES 3 to 5 | 39,912 cells as synthesized at LANES = 3; 50,803 placed cells in the final database, 912 of them spares, 8 of those in use | sign-off |
+| Metal-only ECO | start from release 1.1; no cell added, removed, moved or resized; base layers and Metal5, TopMetal1, Via4, TopVia1 unchanged | `frozen` 11 of 11: 0 cells added, removed, moved or resized, base layers and the four held layers unchanged, 30 nets rerouted against 31 listed (21 touched, 10 released); every other net's wiring, every cell and the fill as in release 1.1 (49,582 nets identical) | sign-off; `net-wiring` |
 | Spare cells | clusters about 200 um apart, 1 to 2% of the cell area | 76 clusters of 12 cells, 195 x 200 um grid, 2.02%; 8 in use, 904 left | `doc/spare_cells.rst` |
 | Outline | L, 1.3:1, notch 35% x 40%; bounding box at most 4,310,000 um2 | 2,364.48 x 1,821.96 um bounding box (4.308 mm2, `die_area_um2` goal), notch 828.00 x 729.54 um, unchanged from release 1.0 | sign-off |
 | Clock tree | fanout 8, memory clocks about 0.5 ns early | `clocks` 16 of 16; the cells, places, sinks and wiring of release 1.0's tree; memory `A_CLK` up to 1.31 ns ahead at slow, as in release 1.0 | sign-off; `clock-report` |
 | Electrical | kit limits | slew, capacitance and fanout pass at every corner | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass | sign-off |
-| Static IR drop | 3% per rail | @IR@ at the workload, fed at 328 and 317 assumed TopMetal2 crossings | sign-off `ir` |
-| Power | reported | @POWER@ mW on the workload, typical corner | sign-off `power` |
+| Static IR drop | 3% per rail | 0.0659% (0.79 mV) at the workload, fed at 328 and 317 assumed TopMetal2 crossings | sign-off `ir` |
+| Power | reported | 40.15 mW on the workload, typical corner | sign-off `power` |
 | DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, 0 antenna nets; 0 markers from the kit's antenna deck in its stricter form | sign-off; `antenna-strict` |
-| Port | identical report streams | the model's @WORDS@ words from the sky130 and routed IHP netlists, with a MARGIN write in the dwell that clears the decided bits of two candidates, and STATUS and SAMPLE_CYCLES read around their clears; remap table 81 rows | `port-compare`, `remap-check` |
-| Hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC, pin placement | `make handoff` writes every view from the 1.2 database and reads each back, @HANDOFF@ checks | `make handoff` |
-| Sign-off | SIGNOFF PASS | @VERDICTS@ | sign-off |
+| Port | identical report streams | the model's 345 words from the sky130 and routed IHP netlists, with a MARGIN write in the dwell that changes the decided bits of two candidates, and STATUS and SAMPLE_CYCLES read around their clears; remap table 81 rows | `port-compare`, `remap-check` |
+| Hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC, pin placement | `make handoff` writes every view from the 1.2 database and reads each back, 47 checks | `make handoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `cleavers_cs` (28 passed), `cleavers_cs_1_1` (30) and `cleavers_cs_1_2` (30, and 31 in the release run), goals 7 of 7 for release 1.2 | sign-off |
 
 ## Required tools
 
