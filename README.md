@@ -175,6 +175,10 @@ what the runs left.
 
 Release 1.2:
 
+- The clean-checkout `make signoff` was run at `851a1c8`, where one own
+  check of release 1.2 failed because two checks shared a work folder. The
+  fix, `87f609a`, was checked by running the release 1.2 checks again in the
+  same clone, not by a whole new run from an empty folder at `87f609a`.
 - The patch takes 0.81 ns of setup from `response[72]` (1.417 to 0.612 ns
   at slow) and 0.74 ns from `error_code[2]`, because the spare cells are
   slower and farther away than the gates they follow. Both keep positive
