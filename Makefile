@@ -15,12 +15,14 @@ help:
 	@echo "make signoff      every release, each sign-off run and each release's own checks"
 	@echo "make handoff      hand-off views of the newest release"
 	@echo "make landing      the landing checks"
+	@echo "make eco-trace-1_2  worst paths of the largest 1.2 losses on untouched endpoints"
 	@echo "make model-test   reference model self-test"
 	@echo "make bench        sign-off bench runs on the tree's RTL"
 	@echo "make place        flow through global and detailed placement"
 
 include flow/flow.mk
 include scripts/release.mk
+include scripts/eco_trace.mk
 
 # Reference model
 model-test:

@@ -294,17 +294,45 @@ Endpoint                              Corner          1.1 (ns)  1.2 (ns)  Cause
                                                                           away and slower than the gate that
                                                                           drove the register
 ``error_code[2]`` D, setup            slow_1p08V_125C 2.850     2.112     the spare cells and their wires
-``u_bin_update/divide_count[3]`` D,   slow_1p08V_125C 4.179     4.151     outside the fan-out of every
-setup                                                                     changed net, wires unchanged
-``rpt_valid``, hold                   slow_1p08V_125C 0.809     0.795     the same
+``u_bin_update/divide_count[3]`` D,   slow_1p08V_125C 4.179     4.151     coupling to the released nets
+setup                                                                     ``u_bin_update/_0161_`` and
+                                                                          ``_0171_`` and to a patch net
+``rpt_valid``, hold                   slow_1p08V_125C 0.809     0.795     less coupling to the released
+                                                                          net ``net19789``
 ===================================== =============== ========= ========= ==================================
 
 The last two rows are the largest losses on endpoints that no changed net
 reaches (``eco-timing-report``: 28.0 ps of setup and 13.6 ps of hold at
-slow, 7.6 and 4.6 ps at fast). Their wires are unchanged, and the extracted
-capacitance of nets beside the rerouted ones moved by a few fF, which is the
-likely cause; it was not traced path by path. Each keeps over 0.79 ns of
-slack.
+slow, 7.6 and 4.6 ps at fast). Each keeps over 0.79 ns of slack.
+
+Their paths were traced stage by stage with ``make eco-trace-1_2``
+(``scripts/eco_trace.tcl`` and ``scripts/eco_trace.py``), run on the 1.1
+and 1.2 databases of the recorded hashes and their SPEF files, mode func,
+at each corner. The worst path to each endpoint runs through the same
+cells in both databases, and the stage deltas add up to the change of
+arrival. Every net on them keeps its wiring; the loads that moved are
+coupling to rerouted neighbours, as the SPEF shows (excerpt at slow in
+``runs/10_release_1_2_trace.txt``, nominal capacitance):
+
+- ``u_bin_update/divide_count[3]``, setup, 28.0 ps at slow: the net
+  ``u_bin_update/_0887_`` (driven by ``u_bin_update/_1180_``, a
+  ``sg13g2_nor2_1`` with a 0.51 ns output slew at slow) gained 2.41 fF of
+  coupling to the released net ``u_bin_update/_0161_`` (1.35 fF net). That
+  stage gains 14.2 ps and the slower slew 8.3 ps at the next inverter. The
+  clock net ``clknet_3_0_0_core_clk_regs`` gained 2.20 fF of coupling to
+  the patch net ``eco2_u_cmd_link__0105_`` (under 1 ps, on the launch and
+  capture sides alike), and ``u_bin_update/net15510`` 0.48 fF to the
+  released net ``u_bin_update/_0171_`` (2.0 ps). The arrival stages add up
+  to +28.9 ps and the capture clock to +1.0 ps.
+- ``rpt_valid``, hold, 13.6 ps at slow: the net ``net19822``, from
+  ``u_rpt_link/_2694_`` to the output buffer, lost 2.91 fF of coupling to
+  the released net ``net19789`` (1.97 fF net), so the path is 8.9 ps faster
+  at the nand3 and 4.4 ps at the output buffer's input slew.
+
+Both causes are the nets that the spare choice released over spare pins
+(``released_nets.txt``) and one patch net, whose new routes pass beside held
+wires. ``make eco-trace-1_2-bad`` cuts a path report short and the
+comparison fails on it.
 
 What was not run
 ----------------
@@ -312,4 +340,4 @@ What was not run
 The first run's failing check was run again in the same clone after the fix,
 not in a new empty folder, and the rest of ``make signoff`` was not repeated
 at ``87f609a``, whose change touches only how the own checks are scheduled.
-The setup and hold losses of the last two timing rows were not traced.
+

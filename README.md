@@ -78,7 +78,7 @@ record and in `runs/signoff.csv`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | setup +0.332 ns (slow corner, `func`), hold +0.017 ns (fast corner), as in release 1.1; on endpoints that no changed net reaches, the largest loss against release 1.1 is 28.0 ps of setup and 13.6 ps of hold (slow), on endpoints with over 0.79 ns of slack | sign-off; `eco-timing-report` |
+| Core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | setup +0.332 ns (slow corner, `func`), hold +0.017 ns (fast corner), as in release 1.1; on endpoints that no changed net reaches, the largest loss against release 1.1 is 28.0 ps of setup and 13.6 ps of hold (slow), on endpoints with over 0.79 ns of slack, from coupling to the rerouted nets | sign-off; `eco-timing-report`; `eco-trace-1_2` |
 | Sample clock | 20.48 MHz, asynchronous | crossings with the four listed crossings; sdc, constrained and exceptions pass in both modes | sign-off |
 | Throughput | 45 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles` goal) | sign-off |
 | Interface revision 3 | MARGIN written at any time, 0x01 to 0x06 still refused during a search, ID version 0x03, the port rule for a write in confirmation | bench 16 of 16 items (run `margin`: a write in the dwell against the model's words, a write in confirmation under back-pressure, every refused write); unit check 34 of 34 with the write and the push in one cycle in both orders; 11 of 11 fault entries caught; equivalence of the patched layout with the resynthesized netlist proved | sign-off; `unit-margin` |
@@ -119,6 +119,7 @@ record and in `runs/signoff.csv`.
 | `make signoff` | Every release, the sign-off run of each configuration, and each release's own checks (logs in `build/release_logs`) |
 | `make landing` | The landing checks, as `.ci/run` calls them: every release's patches applied to the tree, lock, design, bench, coverage and mutants on the newest release's configuration and its unit checks, then the tree's flow through placement with the early sign-off run and the floorplan check |
 | `make patch-apply-check`, `patch-apply-check-bad` | Every release's patches applied to the tree in order; a patch with a changed context line must stop the copy |
+| `make eco-trace-1_2`, `eco-trace-1_2-bad` | The worst paths to the largest 1.2 losses on untouched endpoints, traced stage by stage on the 1.1 and 1.2 databases with the SPEF coupling of each net whose load moved (after `make signoff`); the comparison must fail on a path report cut short |
 | `make handoff`, `handoff-readback-bad` | The hand-off views of the newest release, each read back, with a manifest; and the read-back on planted bad views |
 | `make picture`, `picture-final` | The placed layout of release 1.0 and the final layout of the newest release, under `runs/` |
 | `make bench` | Sign-off bench runs on the tree's RTL (release 1.0) |
@@ -184,8 +185,10 @@ Release 1.2:
   slower and farther away than the gates they follow. Both keep positive
   slack, and neither is the worst endpoint of any corner.
 - On endpoints that no changed net reaches, setup fell by up to 28.0 ps and
-  hold by up to 13.6 ps at slow, with unchanged wires; extracted coupling
-  beside the rerouted nets is the likely cause, not traced path by path.
+  hold by up to 13.6 ps at slow, with unchanged wires. `make eco-trace-1_2`
+  traced both paths: the loads that moved are coupling to two nets that the
+  spare choice released (up to 2.9 fF a net) and to one patch net (2.2 fF on
+  a clock net). The spare choice does not weigh a released net's neighbours.
 - The spare choice clears used pins of held Metal1, Via1 and Metal2 wiring
   by 0.6 um, looking only at nets with a pin within 20 um. A tighter 0.4 um
   left a spacing fault that 20 router rounds did not clear. Releasing a net
