@@ -5,54 +5,70 @@ Release 1.2 is interface revision 3: a WRITE_REG to MARGIN (0x07) is taken
 at any time, a search running or not, with no response, and the ID version
 field reads ``0x03``. It is made as a metal-only ECO on the release 1.1
 database, from the spare cells that release 1.1 placed. Release 1.2 is
-commit ``87f609a``. The project was cloned at ``851a1c8`` into an empty folder, with
-an empty build folder and an empty ``HOME``, and three commands were run on
-it:
+commit ``87f609a``. The project was cloned at ``c52024c`` (the tree of
+``87f609a``; the commit between changes only the README) into an empty
+folder, with an empty build folder and an empty ``HOME``, and three commands
+were run on it:
 
 ====================================================== ============== ==== ==============================================
 Command                                                Time           Exit Verdict
 ====================================================== ============== ==== ==============================================
-``make signoff`` (on ``851a1c8``)                      112 min        0    SIGNOFF PASS for ``cleavers_cs`` (28 passed),
+``make signoff``                                       111 min        0    SIGNOFF PASS for ``cleavers_cs`` (28 passed),
                                                                            ``cleavers_cs_1_1`` (30) and ``cleavers_cs_1_2``
-                                                                           (30); the three hashes matched; one own check
-                                                                           of release 1.2 failed, see below
-``make checks-1_2`` (same clone, moved to ``87f609a``)  24 min         0    every own check of release 1.2 passed and
-                                                                           failed on its plants
-``make handoff``, then ``make handoff-readback-bad``   3.6 and 1.5    0    47 read-back checks passed, 7 plants caught
+                                                                           (30); the three hashes matched; every own
+                                                                           check of each release passed and failed on
+                                                                           its plants
+``make handoff``, then ``make handoff-readback-bad``   4.2 and 1.3    0    47 read-back checks passed, 7 plants caught
                                                        min
-``signoff run signoff/cleavers_cs_1_2.toml --release`` 21 min         0    SIGNOFF PASS cleavers_cs_1_2: 31 passed, goals
-                                                                           7 of 7, faults 11 of 11, record 16 of 16
+``signoff run signoff/cleavers_cs_1_2.toml --release   12.4 min       0    SIGNOFF PASS cleavers_cs_1_2: 31 passed, goals
+--out build/signoff_release`` (beside the hand-off)                        7 of 7, faults 11 of 11, record 16 of 16
 ====================================================== ============== ==== ==============================================
 
 ``make signoff`` built release 1.0 from synthesis, release 1.1 and release
 1.2 in their copies of the tree, compared each database with its committed
 SHA-256, and then ran the three sign-off runs one after another, with each
-release's own checks beside them. Release 1.0 took about 30 minutes from synthesis, release 1.1 about 13 in its
-copy and release 1.2 about 8 (patch derivation 80 s, mapping 20 s, routing
-5.5 minutes, final views 1 minute); each sign-off run took 25 to 30 minutes,
-most of it in DRC, and the own checks ran beside them. The hashes::
+release's own checks beside them (in the first clean run, below, release 1.0
+took about 30 minutes from synthesis, release 1.1 about 13 in its copy and
+release 1.2 about 8: patch derivation 80 s, mapping 20 s, routing 5.5
+minutes, final views 1 minute; each sign-off run took 25 to 30 minutes,
+most of it in DRC). The hashes::
 
    release_hash: PASS, build/cleavers_cs/6_final.odb is the release database (bd0b27198b6860b189fdf95660e6c0ea16440b9989442bd56e26fb3ebea18168)
    release_hash: PASS, build/eco_1_1/src/build/eco_1_1/cleavers_cs_1_1.odb is the release database (7f6b3ec549aeaad66460ae5942ca33e738571164605d47e318d4773d2d017260)
    release_hash: PASS, build/eco_1_2/src/build/eco_1_2/cleavers_cs_1_2.odb is the release database (fee6eb8f7d588eec203e89a0ab034d6ea6b464c665a87c874da4960dea59b48a)
 
-In that run, ``port-compare-bad-clear`` of release 1.2 failed for the wrong
-reason. The own checks of each release ran their list in parallel under the
-run's jobs, and the comparison's ``-bad`` twins share one work folder, so the
-twin that ties the clear read the stimulus from which
-``port-compare-bad-margin`` had just cut the MARGIN write::
+The run ended with::
+
+   signoff: sign-1_2 passed
+   signoff: checks-1_2 passed
+   SIGNOFF PASS cleavers_cs: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cleavers_cs_1_1: 30 passed; not applicable: lock, rebuilt, levels, record
+   SIGNOFF PASS cleavers_cs_1_2: 30 passed; not applicable: lock, rebuilt, levels, record
+
+The figures that ``--record`` wrote to ``runs/signoff.csv`` in the clone
+are those committed, byte for byte. The sign-off lines of the four runs are
+in ``runs/10_release_1_2_signoff.txt`` (``scripts/signoff_excerpt.sh``).
+Lock is not applicable in a clone, which has no folder of locked limits
+beside it; ``signoff lock`` passes in the project's own checkout. The
+hand-off's LEF and netlist have the SHA-256 recorded below; its GDS differs
+from the first clean run's only in the time stamps of its library and 206
+structure headers (a record-by-record comparison of the two files), since
+the GDS is streamed at build time.
+
+The first clean run, on ``851a1c8``, also ended ``SIGNOFF PASS`` for the
+three configurations with the same hashes, but ``port-compare-bad-clear`` of
+release 1.2 failed there for the wrong reason. The own checks of each
+release ran their list in parallel under the run's jobs, and the
+comparison's ``-bad`` twins share one work folder, so the twin that ties the
+clear read the stimulus from which ``port-compare-bad-margin`` had just cut
+the MARGIN write::
 
    sky130_random       345       4.5  DIFFERS
        against the model, word 33: 310e005f against 330e005f
    port-compare-bad-clear: the comparison failed, but not on the STATUS word after the clear alone
 
 ``87f609a`` runs each release's list one at a time, which changes no
-database. The same clone was moved to it and ``make checks-1_2`` run again:
-every check passed and every ``-bad`` twin failed on its plant. The rerun
-wrote over the first run's log of those checks, so the summary that ``make
-signoff`` printed at its end (``signoff: checks-1_2 passed``) reads the
-rerun; the failing lines above are those of the first run. The hand-off views
-and the release run were made in the same clone.
+database, and the run above on its tree passed every check.
 
 Function
 --------
@@ -259,9 +275,9 @@ Hand-off
 ``make handoff`` wrote every view from the 1.2 database and read each back
 (47 checks: LEF and the three Liberty files in a small top, the GDS against
 the LEF, each SDC with its netlist and SPEF). The manifest names the
-database by its hash and lists, among the rest::
+database by its hash and lists, among the rest (clean run on ``c52024c``)::
 
-   cleavers_cs.gds                          67192582  20915fe77368ed5236edf80bdc62baf21abca577e2c07935453ec57fe77f2bb3
+   cleavers_cs.gds                          67192582  6bc9a3adfbd370109e483729b1f6883d10500e902a2e609f5edf13ead871cef3
    cleavers_cs.lef                             27991  255b4329b2eb0a3b28e924751e936722819aa2bb25208defff8d8d3aa5ec83ab
    cleavers_cs.v                             9314544  afec86f2cdd3c12a99dba09cc28b754f6c039fa703a9665a6abd6392c82191d4
 
@@ -337,7 +353,7 @@ comparison fails on it.
 What was not run
 ----------------
 
-The first run's failing check was run again in the same clone after the fix,
-not in a new empty folder, and the rest of ``make signoff`` was not repeated
-at ``87f609a``, whose change touches only how the own checks are scheduled.
-
+``make eco-trace-1_2`` came after the release commit and is not part of
+``make signoff``; it was run in the same clone, moved to the commit that
+adds it, and its slow-corner report is the one committed. Nothing else of
+the release's done-criteria was left out.

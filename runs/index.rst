@@ -46,6 +46,7 @@ Release 1.1, ``7fc96b4``     ECO final  +0.332            +0.017 (fast)         
 1.0 and 1.1 from ``eco/``    final      +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release folders
 Release 1.2, first candidate ECO final  +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release 1.2
 Release 1.2, ``87f609a``     ECO final  +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release 1.2
+1.2 clean run, ``c52024c``   ECO final  +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release 1.2
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
 The DRC column is the router's own count, or sign-off's routing markers on

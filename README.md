@@ -19,15 +19,15 @@ on the release 1.1 layout: 8 spare cells near the command link are connected
 where they stand, no cell is added, removed, moved or resized, the fill is
 unchanged, and only the 21 nets that the patch touches and 10 nets released
 over spare pins are rerouted, on Metal1 to Metal4; every other net keeps its
-wires. On a clean checkout of `851a1c8` with an empty build folder, `make signoff` (112
-minutes on 8 threads) rebuilt releases 1.0, 1.1 and 1.2, each equal to its
-committed SHA-256, and ended `SIGNOFF PASS` for `cleavers_cs`,
-`cleavers_cs_1_1` and `cleavers_cs_1_2`. One own check of release 1.2 failed
-there because two checks shared a work folder; `87f609a` runs them one at a
-time, and the release 1.2 checks then passed in the same clone. `make
-handoff` read back every view, and `signoff run signoff/cleavers_cs_1_2.toml
---release` ended `SIGNOFF PASS cleavers_cs_1_2: 31 passed; not applicable:
-lock, rebuilt, levels`. The record is `runs/10_release_1_2.rst`. The picture above
+wires. On a clean checkout of `c52024c` (the tree of `87f609a`) with an
+empty build folder and an empty `HOME`, `make signoff` (111 minutes on 8
+threads) rebuilt releases 1.0, 1.1 and 1.2, each equal to its committed
+SHA-256, ran every release's own checks, and ended `SIGNOFF PASS` for
+`cleavers_cs`, `cleavers_cs_1_1` and `cleavers_cs_1_2`. In the same clone
+`make handoff` read back every view (47 checks), `make
+handoff-readback-bad` caught its 7 plants, and `signoff run
+signoff/cleavers_cs_1_2.toml --release` ended `SIGNOFF PASS
+cleavers_cs_1_2: 31 passed; not applicable: lock, rebuilt, levels`. The record is `runs/10_release_1_2.rst`. The picture above
 is the release 1.2 database (`make picture-final`), with the memories in
 grey, the release 1.1 patch cells as red marks, the spare clusters framed
 and the spares in use as black squares.
@@ -71,7 +71,7 @@ the sign-off command and the release's own checks on each.
 ## Targets and results
 
 Figures are from the run named (see `runs/`). "Sign-off" is `make signoff`
-on a clean checkout of `851a1c8` (release 1.2 is `87f609a`, which changes only how the own checks are scheduled)
+on a clean checkout of `c52024c`, the tree of release 1.2 (`87f609a`)
 (`runs/10_release_1_2.rst`), whose `cleavers_cs_1_2` run judges the release
 1.2 database; the release 1.1 and 1.0 figures of the same run are in that
 record and in `runs/signoff.csv`.
@@ -176,10 +176,6 @@ what the runs left.
 
 Release 1.2:
 
-- The clean-checkout `make signoff` was run at `851a1c8`, where one own
-  check of release 1.2 failed because two checks shared a work folder. The
-  fix, `87f609a`, was checked by running the release 1.2 checks again in the
-  same clone, not by a whole new run from an empty folder at `87f609a`.
 - The patch takes 0.81 ns of setup from `response[72]` (1.417 to 0.612 ns
   at slow) and 0.74 ns from `error_code[2]`, because the spare cells are
   slower and farther away than the gates they follow. Both keep positive
