@@ -84,6 +84,11 @@ optimize_mirroring
 # chain, and locked they stay where they are through the clock tree and the
 # later legalizations. Their clocks are tied low until a metal-only change
 # uses them, which the constraint check accepts for spare flip-flops alone.
+# The field of release 1.1 took 2.0% of the routed cell area. The placed area
+# lacks the clock tree and the hold buffers, so the same grid needs a budget
+# of 2.3% here.
+set spare::clock_routed 0
+set spare::area_budget 0.023
 set spares [place_spare_cells]
 foreach inst $spares { $inst setPlacementStatus LOCKED }
 puts "place: [llength $spares] spare cells placed and locked"
