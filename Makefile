@@ -22,6 +22,7 @@ help:
 
 include flow/flow.mk
 include scripts/release.mk
+include scripts/grade.mk
 include scripts/eco_trace.mk
 
 # Reference model

@@ -1,7 +1,6 @@
 # Releases after 1.0, each an ECO built in a patched copy of the tree
 
 TREE            := $(CURDIR)
-NEWEST          := 1_2
 SIGNOFF_JOBS    ?= 6
 CHECK_THREADS   ?= 3
 RELEASE_LOGS    := build/release_logs
@@ -26,7 +25,7 @@ copy_make = $(MAKE) --no-print-directory -C build/eco_$(1)/src -f eco/$(1)/relea
 
 .PHONY: release-copy-1_1 release-copy-1_2 eco-1_1 eco-1_2 release-hash-1_0 release-hash-1_1 release-hash-1_2 \
         release-hash-bad patch-apply-check patch-apply-check-bad signoff sign-1_0 sign-1_1 sign-1_2 \
-        checks-1_0 checks-1_1 checks-1_2 \
+        checks-1_0 checks-1_1 checks-1_2 reference-2_0 \
         handoff handoff-readback-bad picture-final landing
 
 # Patched copy of the tree for a release
@@ -111,11 +110,14 @@ checks-1_2: release-hash-1_2
 	  > $(RELEASE_LOGS)/checks-1_2.log 2>&1 || touch $(RELEASE_LOGS)/checks-1_2.failed
 
 # Every release, every sign-off run and every release's own checks
+# Release 2.0 builds from synthesis beside release 1.0, and its sign-off
+# follows release 1.2's, as both record their figures.
+SIGNOFF_STEPS := sign-1_0 checks-1_0 sign-1_1 checks-1_1 sign-1_2 checks-1_2 sign-2_0 checks-2_0 reference-2_0
 signoff:
 	@mkdir -p $(RELEASE_LOGS)
-	-$(MAKE) --no-print-directory -j 3 sign-1_0 checks-1_0 sign-1_1 checks-1_1 sign-1_2 checks-1_2
+	-$(MAKE) --no-print-directory -j 4 $(SIGNOFF_STEPS)
 	@status=0; \
-	for step in sign-1_0 checks-1_0 sign-1_1 checks-1_1 sign-1_2 checks-1_2; do \
+	for step in $(SIGNOFF_STEPS); do \
 	  if [ ! -f $(RELEASE_LOGS)/$$step.log ]; then echo "signoff: $$step did not run"; status=1; \
 	  elif [ -f $(RELEASE_LOGS)/$$step.failed ]; then echo "signoff: $$step FAILED, log in $(RELEASE_LOGS)/$$step.log"; status=1; \
 	  else echo "signoff: $$step passed"; fi; \
@@ -123,21 +125,29 @@ signoff:
 	grep -h "^SIGNOFF " $(RELEASE_LOGS)/sign-*.log; \
 	exit $$status
 
-# Hand-off views of the newest release, read back
-NEWEST_VARS := START_BUILD=$(TREE)/$(FLOW_BUILD) START_DB=$(TREE)/$(R1_1_ODB) START_SYNTH=$(TREE)/$(R1_1_SYNTH)
-handoff: eco-$(NEWEST)
-	$(call copy_make,$(NEWEST)) handoff $(NEWEST_VARS)
-handoff-readback-bad: eco-$(NEWEST)
-	$(call copy_make,$(NEWEST)) handoff-readback-bad $(NEWEST_VARS)
+# The reference table of release 2.0's clock tree must be release 1.2's report
+reference-2_0: checks-1_2
+	@mkdir -p $(RELEASE_LOGS); rm -f $(RELEASE_LOGS)/reference-2_0.failed
+	@{ diff grade/2_0/clock_1_2.txt $(R1_2_SRC)/build/checks/clock_report/clock_report.txt && \
+	  echo "reference-2_0: grade/2_0/clock_1_2.txt is the clock report of the release 1.2 database"; } \
+	  > $(RELEASE_LOGS)/reference-2_0.log 2>&1 || touch $(RELEASE_LOGS)/reference-2_0.failed
+	@cat $(RELEASE_LOGS)/reference-2_0.log
+
+# Hand-off views of the newest release, release 2.0, read back
+handoff: release-hash-2_0
+	$(grade_make) handoff
+handoff-readback-bad: release-hash-2_0
+	$(grade_make) handoff-readback-bad
 
 # Layout picture of the newest release, committed under runs/
-picture-final: eco-$(NEWEST)
-	$(call copy_make,$(NEWEST)) picture-final PICTURE_OUT=$(TREE)/runs/layout_final.png $(NEWEST_VARS)
+picture-final: release-hash-2_0
+	$(grade_make) picture-final PICTURE_OUT=$(TREE)/runs/layout_final.png
 
-# Landing checks: the newest release's function, every patch, the tree's placement
-landing: patch-apply-check patch-apply-check-bad release-copy-$(NEWEST)
-	$(SIGNOFF) run signoff/cleavers_cs_$(NEWEST).toml --only lock,design,bench,coverage,mutants --out build/signoff_landing -j 8
-	$(call copy_make,$(NEWEST)) unit-checks $(NEWEST_VARS)
-	$(MAKE) --no-print-directory place
-	$(SIGNOFF) run signoff/cleavers_cs.toml --early $(FLOW_BUILD)/3_place.odb -j $(FLOW_THREADS)
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+# Landing checks: release 2.0's function, every series, release 2.0 through placement
+landing: patch-apply-check patch-apply-check-bad grade-copy-2_0 grade-copy-bad
+	$(SIGNOFF) run signoff/cleavers_cs_2_0.toml --only lock,design,bench,coverage,mutants --out build/signoff_landing -j 8
+	$(grade_make) unit-checks
+	$(grade_make) place
+	$(SIGNOFF) run signoff/cleavers_cs_2_0.toml --early $(R2_0_PLACED) -j 8
+	$(grade_make) check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory grade-sdc-bad

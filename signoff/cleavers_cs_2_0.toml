@@ -176,7 +176,10 @@ name = "accumulate_not_delayed"
 build = "scripts/grade_copy.sh 2_0 grade/2_0/faults/accumulate_not_delayed.patch"
 fails = "bench"
 
+# The bench's samples rarely wait in the FIFO, so the shift edge is reached
+# with a backlog only by the unit check
 [[fault]]
 name = "segment_after_shift"
 build = "scripts/grade_copy.sh 2_0 grade/2_0/faults/segment_after_shift.patch"
-fails = "bench"
+command = "make --no-print-directory -C build/grade_2_0/src -f grade/2_0/grade.mk unit-backlog"
+says = "FAIL lane metrics differ"
