@@ -9,7 +9,8 @@ specification, and the test or run that covers it. Rows R13 to R16 come from a
 second reading of the plan, R17 from the routed trials, and R18 to R22 from the
 plan of interface revision 2 and its ECO on the release 1.0 layout. R23 to
 R27 come from the plan that keeps each ECO as a folder of patches beside the
-release 1.0 tree, and from interface revision 3.
+release 1.0 tree, and from interface revision 3. R28 to R34 come from the plan
+of release 2.0, the 122.88 MHz speed grade.
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +307,97 @@ release 1.0 tree, and from interface revision 3.
        plants a decision that reads MARGIN one cycle late and must fail. The
        report-stream comparison writes MARGIN in the dwell, and its ``-bad``
        twin leaves the write out.
+   * - R28
+     - high
+     - The 1.x floorplan solves the die width from the synthesized area at
+       52% and snaps it to 0.48 um. The revision 3 RTL and the 2.0 change
+       move the area, and one step of the width moves the notch and its pins,
+       so the block would no longer drop into a chip built for release 1.2.
+     - The 2.0 floorplan takes the die, the notch and every signal pin of the
+       release 1.2 database as fixed figures (``grade/2_0/outline_1_2.tcl``,
+       generated from that database) and reports the utilization that
+       results.
+     - ``frozen`` (ports, pins, pin order, outline) in ``cleavers_cs_2_0``
+       against the release 1.2 database, ``die_area_um2`` equal to release
+       1.2's, ``outline-check`` with its moved-pin plant, and ``lef-compare``
+       of the hand-off LEF against release 1.2's.
+   * - R29
+     - high
+     - The chip's link registers are balanced to the block's mean register
+       insertion delay (2.977, 1.874 and 1.272 ns for ``core_clk`` at slow,
+       typical and fast in release 1.2). A new tree 0.6 ns shorter passes
+       every sign-off check, since budgets count from the block's own mean
+       arrival, yet on the unchanged chip the outputs move 0.6 ns earlier and
+       the DSP's registers lose hold.
+     - The mean register insertion of each clock stays within 0.1 ns of
+       release 1.2's at each corner.
+     - ``clock-compare`` of the 2.0 clock report against release 1.2's table
+       at three corners, failing past 0.1 ns, with ``clock-compare-bad``
+       (a tree 0.15 ns late at slow, a short table, a missing reference).
+   * - R30
+     - high
+     - ``signoff lock`` compares only the committed files. The 2.0 bench runs
+       from the grade's copy, whose own patch must edit the design file for
+       the period, so a grade patch that also drops a run or widens a
+       tolerance would pass lock and bench.
+     - The testbench, model, cases and both function patches are locked as
+       they stand, and the step that makes the 2.0 copy compares its ``tb/``,
+       ``model/``, ``tests/cases/`` and bench runs with the release 1.2 copy
+       and stops on any difference but the core period.
+     - ``grade-copy-bad``, in which a grade patch with one testbench hunk must
+       stop the copy, while ``signoff lock`` passes on the tree.
+   * - R31
+     - medium
+     - The stitcher takes every scan flip-flop, and 152 of the spares are scan
+       flip-flops with their clocks tied low. Placed before stitching they
+       join the chains and stop them shifting. Placed after, the 1.0
+       constraint check fails on unclocked registers.
+     - The 2.0 place stage lays the release 1.1 spare field after stitching
+       and legalization, the stitcher skips ``spare_*``, and the constraint
+       check that accepts spare flip-flops alone is carried as a whole file.
+     - The scan-shift run through all eight chains on the 2.0 netlist, the
+       floorplan and scan check with no ``spare_*`` in a chain, and the place
+       log naming the 152 unclocked spare flip-flops.
+   * - R32
+     - medium
+     - The landing checks copied only the newest ECO release and placed only
+       the tree at 8.68 ns, so the 2.0 series, its SDC and its place stage
+       were first read in ``make signoff``, hours later, and a 2.0 SDC name
+       that matches nothing would land.
+     - The landing checks build the 2.0 copy, run lock, design, bench,
+       coverage, mutants and the unit checks on ``cleavers_cs_2_0``, check
+       that every series applies, and take the 2.0 flow through placement
+       with the early sign-off run and the floorplan and scan check.
+     - ``make landing`` on a clean clone, and ``grade-sdc-bad``, in which a
+       constraint on a register that does not exist must stop the 2.0 flow.
+   * - R33
+     - medium
+     - The worst placed endpoints at 8.68 ns were the lanes' group registers,
+       fed from the schedule's ``busy`` through the code table's read select
+       and the segment multiplexers that all lanes share. Placement cannot
+       shorten a broadcast, so at 8.138 ns the lanes would miss.
+     - The 2.0 RTL registers the shared segment selection: ``smp_window``
+       registers the selected samples once for all lanes, and each lane its
+       code chips. The window still shifts on the edge that loads the last
+       segment, so a sample takes 44 cycles.
+     - Placed slack at slow against 8.138 ns on the group registers before
+       and after the change, the workload printing ``FIGURE sample_cycles
+       44``, and ``make unit-backlog``, which compares the lanes' results
+       with and without a sample backlog and fails on a register that takes
+       the shifted window.
+   * - R34
+     - medium
+     - At 8.138 ns the bench's sample period is exactly six core periods, so
+       every sample crosses into the core at one phase, where at 8.68 ns it
+       swept all phases. A fault of the FIFO's qualified read at another
+       phase would pass every run.
+     - The workload and most runs use the grade's period. The runs that stress
+       the sample crossing (``search`` on random_1, ``reset_sample`` and
+       ``reset_both``) use 8.15 ns, whose ratio to the sample period is not
+       whole.
+     - The 2.0 bench with those runs at 8.15 ns, and ``make
+       crossing-phases``, which derives from the testbench's clocks the
+       crossing phases that each period reaches over a run's samples.
 
 Of the covering tests and runs, these have passed: the bench runs for R1, R3,
 R4, R13, R14, R15 and R16, the workload figure and the bench at three, four

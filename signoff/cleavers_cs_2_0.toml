@@ -23,13 +23,14 @@ keep = ["ports", "pins", "pin_order", "outline"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The copy's constraints at 8.138 ns, not the tree's
 [[mode]]
 name = "func"
-sdc = ["constraints/cleavers_cs.sdc"]
+sdc = ["$src/grade/2_0/sdc/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cleavers_cs_shift.sdc"]
+sdc = ["$src/grade/2_0/sdc/shift.sdc"]
 
 # Scan ports: a quarter of the period for the tester on each side
 [[timing.port]]
