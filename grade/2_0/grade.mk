@@ -87,8 +87,9 @@ odb::dbBox_create $$pin $$layer $$x0 $$y0 $$x1 $$y1
 puts "move_pin: rpt_valid moved up by 0.42 um"
 write_db $(OUTLINE_BUILD)/bad/pin_moved.odb
 endef
-outline-check-bad:
-	@mkdir -p $(OUTLINE_BUILD)/bad
+$(OUTLINE_BUILD)/bad:
+	@mkdir -p $@
+outline-check-bad: | $(OUTLINE_BUILD)/bad
 	$(file >$(OUTLINE_BUILD)/bad/move_pin.tcl,$(MOVE_PIN_TCL))
 	@timeout 600 $(OPENROAD) -no_init -exit $(OUTLINE_BUILD)/bad/move_pin.tcl > $(OUTLINE_BUILD)/bad/move_pin.log 2>&1 || \
 	  { tail -5 $(OUTLINE_BUILD)/bad/move_pin.log; exit 1; }
@@ -97,7 +98,7 @@ outline-check-bad:
 	  timeout 600 $(OPENROAD) -no_init -exit scripts/outline_figures.tcl > $(OUTLINE_BUILD)/bad/outline.log 2>&1
 	@if diff $(OUTLINE_BUILD)/bad/outline.tcl grade/2_0/outline_1_2.tcl > $(OUTLINE_BUILD)/bad/diff.txt; then \
 	  echo "outline-check-bad: the moved pin passed"; exit 1; fi
-	@test "$$(grep -c '^[<>]' $(OUTLINE_BUILD)/bad/diff.txt)" = 2 && grep -q "^< *{rpt_valid} " $(OUTLINE_BUILD)/bad/diff.txt || \
+	@test "$$(grep -c '^[<>]' $(OUTLINE_BUILD)/bad/diff.txt)" = 2 && grep -q "^< *{rpt_valid Metal3 " $(OUTLINE_BUILD)/bad/diff.txt || \
 	  { cat $(OUTLINE_BUILD)/bad/diff.txt; echo "outline-check-bad: the difference is not the moved pin alone"; exit 1; }
 	@if OUTLINE_DB=$(OUTLINE_BUILD)/bad/none.odb OUTLINE_OUT=$(OUTLINE_BUILD)/bad/none.tcl OUTLINE_NAME="release 1.2" \
 	  timeout 600 $(OPENROAD) -no_init -exit scripts/outline_figures.tcl > $(OUTLINE_BUILD)/bad/none.log 2>&1; then \

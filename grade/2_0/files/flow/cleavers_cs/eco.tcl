@@ -1,0 +1,451 @@
+# Cleavers-CS ECO on the routed database, release 2.0
+source [file join [file dirname [info script]] setup.tcl]
+set eco_dir $flow(build)/eco
+set spef $eco_dir/5_2_route.spef
+set corners {
+  slow_1p08V_125C {slow_1p08V_125C slow_1p08V_125C 1.12}
+  typ_1p20V_25C {typ_1p20V_25C typ_1p20V_25C 1.0}
+  fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_m55C 0.88}
+}
+set modes {func constraints/cleavers_cs.sdc shift constraints/cleavers_cs_shift.sdc}
+
+# Hold target of the ECO's own timing
+# On one database this timing and sign-off's agree to 0.001 ps. The ECO's own
+# cells, diodes and reroutes then took up to 4.4 ps off endpoints that it left
+# alone (routed pass, fast corner). Release 2.0 must keep 20 ps at sign-off,
+# so endpoints under 30 ps count as misses.
+set hold_target 0.03
+set setup_target 0.05
+
+# Extract as sign-off does, with the technology LEF's cut resistances
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $flow(build)/5_2_route.odb
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $spef
+
+  # Scale the capacitance for each corner, as sign-off does
+  # The kit's extraction rules are nominal only. Sign-off takes 1.12 times
+  # their capacitance at the slow corner and 0.88 times at the fast one, and
+  # the nominal figure alone read hold up to 10 ps better than sign-off at
+  # the fast corner.
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  dict for {corner names} $corners {
+    set scale [lindex $names 2]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} { flow_fail "no *C_UNIT 1 PF line in $spef" }
+    set handle [open $eco_dir/5_2_route_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+  }
+  exit 0
+}
+
+# Time one mode at one corner, as sign-off does, and list the hold misses
+# Several corners in one session mix their clock latencies, so each pair has
+# a session of its own. Each line gives an endpoint, its hold miss and its
+# setup slack there.
+if {[info exists ::env(ECO_TIME)]} {
+  lassign $::env(ECO_TIME) mode corner
+  lassign [dict get $corners $corner] cell_corner macro_corner
+  read_lef $flow(kit)/sg13g2_tech.lef
+  read_lef $flow(kit)/sg13g2_stdcell.lef
+  read_lef $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  read_liberty $flow(kit)/sg13g2_stdcell_$cell_corner.lib
+  read_liberty $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist_$macro_corner.lib
+  read_db $flow(build)/5_2_route.odb
+  read_spef $eco_dir/5_2_route_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc [dict get $modes $mode]
+  set handle [open $eco_dir/${mode}_$corner.txt w]
+  puts $handle [format "# %s %s setup %.4f hold %.4f" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+  report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_target -format end \
+    -digits 4 > $eco_dir/${mode}_$corner.rpt
+  set report [open $eco_dir/${mode}_$corner.rpt]
+  while {[gets $report line] >= 0} {
+    if {[llength $line] < 5 || ![string is double -strict [lindex $line 4]]} continue
+    set name [lindex $line 0]
+    set slack [lindex $line 4]
+    if {$slack >= $hold_target} continue
+    puts $handle [list $name [expr {$hold_target - $slack}] [get_property [get_pins $name] slack_max]]
+  }
+  close $report
+  close $handle
+
+  # Write the mean register insertion of each clock
+  if {$mode eq "func"} {
+    set handle [open $eco_dir/${mode}_$corner.mean w]
+    puts $handle [format "%s %.4f %.4f" $corner [mean_clock_arrival core_clk] [mean_clock_arrival sample_clk]]
+    close $handle
+  }
+
+  # List the weak drivers on the setup paths at slow
+  # A cell whose output slews past 0.4 ns on a path within 50 ps of failing
+  # gets the next drive strength that the library has, and a buffer or an
+  # inverter a four-times drive at least.
+  if {$mode eq "func" && $corner eq "slow_1p08V_125C"} {
+    set handle [open $eco_dir/sizing.txt w]
+    set listed {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_target] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.4} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {[dict exists $listed [$inst getName]] || [[$inst getMaster] isSequential]} continue
+        if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} [[$inst getMaster] getName] -> function drive]} continue
+        set least [expr {$function in {sg13g2_buf sg13g2_inv} ? max(4, $drive + 1) : $drive + 1}]
+        foreach stronger {2 4 8 16} {
+          if {$stronger < $least} continue
+          if {[[ord::get_db] findMaster ${function}_$stronger] eq "NULL" || "${function}_$stronger" in $flow(dont_use)} continue
+          puts $handle [list [$inst getName] [[$inst getMaster] getName] ${function}_$stronger [format %.3f [get_property $pin slew_max]] \
+            [format %.3f [get_property $path_end slack]]]
+          dict set listed [$inst getName] 1
+          break
+        }
+      }
+    }
+    close $handle
+  }
+  exit 0
+}
+
+# List the nets whose extracted parasitics leave a pin unreached
+# The detailed router can finish with no violation and still leave a pin of a
+# net unconnected, which only the extraction shows (a spare input on its tie
+# net, first 2.0 pass). Each such net is rerouted here, and the stage checks
+# its own result the same way.
+if {[info exists ::env(ECO_OPENS)]} {
+  lassign $::env(ECO_OPENS) database parasitics listing
+  read_lef $flow(kit)/sg13g2_tech.lef
+  read_lef $flow(kit)/sg13g2_stdcell.lef
+  read_lef $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  read_liberty $flow(kit)/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+  read_db $database
+  if {$parasitics eq "extract"} {
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set parasitics [file rootname $listing].spef
+    write_spef $parasitics
+  }
+  read_spef $parasitics
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) partially unannotated drivers\.(.*)$} $text -> partial listed]} {
+    flow_fail "cannot read the parasitic annotation report of $parasitics"
+  }
+  set nets {}
+  foreach line [split $listed \n] {
+    if {![regexp {^ (\S+)$} $line -> driver]} continue
+    set pin [get_pins -quiet $driver]
+    if {$pin eq ""} { flow_fail "cannot find the driver $driver of the annotation report" }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [lsearch -exact $nets [$net getName]] < 0} { lappend nets [$net getName] }
+  }
+  if {[llength $nets] != $partial} { flow_fail "the annotation report lists [llength $nets] of $partial partially annotated drivers" }
+  set handle [open $listing w]
+  foreach name $nets { puts $handle $name }
+  close $handle
+  exit 0
+}
+
+# Extract, then time every mode and corner in parallel
+file mkdir $eco_dir
+file delete {*}[glob -nocomplain $eco_dir/*.txt $eco_dir/*.spef]
+exec env ECO_EXTRACT=1 openroad -no_init -exit [info script] > $eco_dir/extract.log 2>@ stderr
+set jobs {}
+foreach mode [dict keys $modes] {
+  foreach corner [dict keys $corners] {
+    lappend jobs "env 'ECO_TIME=$mode $corner' openroad -no_init -exit [info script] > $eco_dir/${mode}_$corner.log 2>&1 &"
+  }
+}
+exec sh -c "[join $jobs \n]\nwait"
+
+# Keep each endpoint's worst hold miss and least setup slack
+set misses {}
+foreach mode [dict keys $modes] {
+  foreach corner [dict keys $corners] {
+    set file $eco_dir/${mode}_$corner.txt
+    if {![file exists $file]} { flow_fail "no timing from $mode at $corner, see $eco_dir/${mode}_$corner.log" }
+    set handle [open $file]
+    puts "eco: [gets $handle]"
+    while {[gets $handle line] >= 0} {
+      lassign $line name miss setup
+      if {[dict exists $misses $name]} {
+        lassign [dict get $misses $name] worst_miss least_setup
+        set miss [expr {max($miss, $worst_miss)}]
+        set setup [expr {min($setup, $least_setup)}]
+      }
+      dict set misses $name [list $miss $setup]
+    }
+    close $handle
+  }
+}
+
+# Open the global router's window before any cell or net is made
+# Delay cells and nets made before the window had no wire after detailed
+# routing on two runs, also when their pins were reconnected inside it; made
+# inside it, every touched net was routed. The routed-net check at the end of
+# the stage stops on any net left without a wire.
+proc begin_edit {} {
+  remove_fillers
+  global_route -start_incremental
+}
+
+# Legalize the new cells around the fixed rest, then reroute the touched nets
+proc end_edit {touched {free {}}} {
+  global flow
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} continue
+    if {[$inst getName] in $free} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $fixed { $inst setPlacementStatus PLACED }
+  foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  }
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $flow(reports)/5_3_eco_drc.rpt -verbose 1
+  set unrouted [llength [lmap net $touched { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
+  puts "eco: [llength $touched] nets rerouted, $unrouted of them without a wire"
+}
+
+# Put the smallest delay cell that covers each miss with 30 ps to spare
+# between the endpoint and its net, beside the endpoint. A miss stays if the
+# endpoint's setup slack cannot take four times that delay.
+load_stage $flow(build)/5_2_route.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $flow(route_bottom)-$flow(route_top) -clock $flow(clock_bottom)-$flow(route_top)
+begin_edit
+set delays {sg13g2_dlygate4sd1_1 0.12 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd3_1 0.3}
+set touched {}
+set index 0
+dict for {name entry} $misses {
+  lassign $entry miss setup
+  set cell ""
+  foreach {master delay} $delays {
+    if {$delay >= $miss + 0.03} {
+      set cell $master
+      break
+    }
+  }
+  if {$cell eq "" || $setup < 4 * $delay} {
+    puts "eco: leave $name, hold miss [format %.3f $miss] ns, setup slack [format %.3f $setup] ns"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_hold_$index]
+  set delayed [odb::dbNet_create $block eco_hold_net_$index]
+  $iterm disconnect
+  $iterm connect $delayed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $delayed
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend touched $net $delayed
+  puts "eco: $cell before $name, hold miss [format %.3f $miss] ns"
+  incr index
+}
+puts "eco: $index delay cells"
+
+# Reroute every net that the extraction leaves open
+exec env "ECO_OPENS=$flow(build)/5_2_route.odb $spef $eco_dir/opens_5_2_route.txt" \
+  openroad -no_init -exit [info script] > $eco_dir/opens_5_2_route.log 2>@ stderr
+set handle [open $eco_dir/opens_5_2_route.txt]
+set opens [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
+close $handle
+foreach name $opens {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { flow_fail "open net $name is not in the database" }
+  lappend touched $net
+}
+puts "eco: [llength $opens] nets left open by the router, to be rerouted: [join $opens {, }]"
+
+# Split every clock net that drives more than eight pins
+# The kit's fanout limit of 8 holds on clock nets too. The tree builder gave
+# the sample_clk root sixteen branch buffers (first 2.0 pass), so each group
+# of up to eight gets a buffer of its own beside it, which adds the same stage
+# to every sink of that net.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $sinks] <= 8} continue
+  set placed {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $iterm $x $y]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set groups [expr {([llength $placed] + 7) / 8}]
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  set master [[$driver getInst] getMaster]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set buffer [odb::dbInst_create $block $master eco_clock_split_$split]
+    set branch [odb::dbNet_create $block eco_clock_split_net_$split]
+    $branch setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend touched $branch
+    incr split
+  }
+  lappend touched $net
+  puts "eco: clock net [$net getName] of [llength $sinks] pins split into $groups branches of at most $size"
+}
+puts "eco: $split clock split buffers"
+
+# Bring core_clk's mean insertion to release 1.2's with trunk buffers
+# The chip's link registers are balanced to release 1.2's mean register
+# insertion, and the clock stage's estimate on placement parasitics missed the
+# extracted figure by 0.07 to 0.22 ns. A buffer beside the clock port adds
+# the same delay to every sink, so it moves the mean and leaves the skew.
+set handle [open grade/2_0/clock_1_2.txt]
+set reference {}
+while {[gets $handle line] >= 0} {
+  if {[regexp {^core_clk\s+(\S+)\s+\d+\s+\d+\s+\d+\s+\S+\s+\S+\s+(\S+)\s+\S+$} $line -> corner mean]} { dict set reference $corner $mean }
+}
+close $handle
+set handle [open $eco_dir/func_slow_1p08V_125C.mean]
+lassign [gets $handle] - core_mean
+close $handle
+if {![dict exists $reference slow_1p08V_125C] || ![string is double -strict $core_mean]} { flow_fail "cannot read the mean insertion at slow" }
+set shortfall [expr {[dict get $reference slow_1p08V_125C] - $core_mean}]
+set trunk_step 0.11
+set added [expr {max(0, min(3, int(round($shortfall / $trunk_step))))}]
+puts [format "eco: core_clk mean insertion %.3f ns at slow against release 1.2's %.3f ns, %d trunk buffers to add" \
+  $core_mean [dict get $reference slow_1p08V_125C] $added]
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+for {set index 0} {$index < $added} {incr index} {
+  set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] eco_trunk_$index]
+  set driven [odb::dbNet_create $block eco_trunk_net_$index]
+  $driven setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $driven
+  $buffer setLocation [expr {[$pin xMax] + [ord::microns_to_dbu 12.0]}] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  lappend touched $driven
+}
+if {$added} { lappend touched $port_net }
+
+# Size up the weak drivers on the setup paths
+set free {}
+set handle [open $eco_dir/sizing.txt]
+while {[gets $handle line] >= 0} {
+  lassign $line name old new slew slack
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { flow_fail "sizing names $name, which the database lacks" }
+  $inst swapMaster [[ord::get_db] findMaster $new]
+  foreach iterm [$inst getITerms] {
+    if {[set net [$iterm getNet]] ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
+  }
+  lappend free $name
+  puts "eco: $name from $old to $new, output slew $slew ns on a path with $slack ns of setup slack"
+}
+close $handle
+puts "eco: [llength $free] cells sized up for setup"
+
+# Put a diode beside each gate that breaks the antenna rule in a report
+proc add_diodes {report_file prefix} {
+  set block [ord::get_db_block]
+  set violations {}
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {[string match *VIOLATED* $line]} { dict set violations $pin_name $net_name }
+  }
+  close $report
+  set nets {}
+  set count 0
+  dict for {pin_name net_name} $violations {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $net_name]] }
+    if {$net eq "NULL"} { flow_fail "antenna report names net $net_name, which the database lacks" }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { flow_fail "antenna report names pin $pin_name, whose cell the database lacks" }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ${prefix}_$count]
+    [$diode findITerm A] connect $net
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend nets $net
+    incr count
+  }
+  puts "eco: $count antenna diodes ($prefix)"
+  return $nets
+}
+
+# Mend hold and antennas, then antennas again for what the new routes leave
+lappend touched {*}[add_diodes $flow(reports)/5_2_route_antennas.rpt eco_diode]
+end_edit [lsort -unique $touched] $free
+for {set round 2} {$round <= 3} {incr round} {
+  set left [check_antennas -report_file $flow(reports)/5_3_eco_antennas.rpt]
+  puts "eco: $left nets break the antenna rule after round [expr {$round - 1}]"
+  if {!$left} break
+  begin_edit
+  end_edit [add_diodes $flow(reports)/5_3_eco_antennas.rpt eco_diode_$round]
+}
+
+set left [check_antennas -report_file $flow(reports)/5_3_eco_antennas.rpt]
+puts "eco: $left nets break the antenna rule after the last round"
+
+check_routed_nets
+check_supplies
+save_stage 5_3_eco
+
+# Extract the saved result and stop on any net still open
+exec env "ECO_OPENS=$flow(build)/5_3_eco.odb extract $eco_dir/opens_5_3_eco.txt" \
+  openroad -no_init -exit [info script] > $eco_dir/opens_5_3_eco.log 2>@ stderr
+set handle [open $eco_dir/opens_5_3_eco.txt]
+set opens [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
+close $handle
+if {[llength $opens]} { flow_fail "[llength $opens] nets still open after the ECO: [join $opens {, }]" }
+puts "eco: the extraction of 5_3_eco reaches every pin of every net"
