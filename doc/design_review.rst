@@ -393,9 +393,9 @@ of release 2.0, the 122.88 MHz speed grade.
        phase would pass every run.
      - The workload and most runs use the grade's period. The runs that stress
        the sample crossing (``search`` on random_1, ``reset_sample`` and
-       ``reset_both``) use 8.15 ns, whose ratio to the sample period is not
+       ``reset_both``) use 8.2 ns, whose ratio to the sample period is not
        whole.
-     - The 2.0 bench with those runs at 8.15 ns, and ``make
+     - The 2.0 bench with those runs at 8.2 ns, and ``make
        crossing-phases``, which derives from the testbench's clocks the
        crossing phases that each period reaches over a run's samples.
 

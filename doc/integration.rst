@@ -13,10 +13,10 @@ side. The ports, registers and packets are given in the interface page, and
 the search and the physical plan in the specification.
 
 You build the block into the chip from the views that ``make handoff``
-writes, which come from the newest release, 1.2. Apart from the release 1.2
-and 1.1 sections below, the figures on this page come from three runs on the
-release 1.0 database, named in the tables as follows. The run records of
-releases 1.1 and 1.2 give the same figures for their databases.
+writes, which come from the newest release, 2.0. Apart from the release 2.0,
+1.2 and 1.1 sections below, the figures on this page come from three runs on
+the release 1.0 database, named in the tables as follows. The run records of
+releases 1.1, 1.2 and 2.0 give the same figures for their databases.
 
 ============ ===================================================================
 Run          Command and database
@@ -32,6 +32,60 @@ Clock report ``make clock-report`` on the same database, with the hand-off
 Release 1.0 (commit ``071bc56``), built from a clean checkout, gave the same
 final database and the same figures, and its release run of the sign-off
 command passed.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 122.88 MHz speed grade of release 1.2: the same function
+at interface revision 3, with ``core_clk`` at 8.138 ns (96 times the chip
+rate). It is a drop-in for release 1.2. The outline, the ports, every pin
+shape and the pin order are those of release 1.2, and so are the TopMetal1
+straps and their feed points, so your floorplan and your TopMetal2 straps do
+not change. Everything inside the outline was built again from synthesis:
+placement, clock tree, routing and the spare cells.
+
+=============================== ===============================================
+View or property                Release 2.0 against release 1.2
+=============================== ===============================================
+Outline, ports, pin shapes      The same, in the same order (sign-off
+                                ``frozen`` check against the release 1.2
+                                database, ``make lef-compare`` on the LEF)
+TopMetal1 straps, feed points   The same (``make power-sources-check``)
+``core_clk``                    122.88 MHz (8.138 ns), the same uncertainty
+``sample_clk``, scan shift      Unchanged
+Port budgets                    Unchanged, counted as before from the mean
+                                register arrival, which stays within 0.1 ns
+                                of release 1.2's (table below)
+Crossing bound                  One ``core_clk`` period, 8.138 ns
+Netlist, GDS, SPEF, Liberty     New, from the release 2.0 database; the
+                                Liberty model is timed at 8.138 ns
+LEF abstract                    Rewritten from the 2.0 database, with the same
+                                size and pins; the obstructions are those of
+                                the new routing
+ID register                     Version field ``0x03``, as in release 1.2
+Spare cells                     A new field of 76 clusters of 12 cells, none
+                                in use, on the release 2.0 spare cell page
+=============================== ===============================================
+
+Your link registers are balanced to the block's mean register insertion
+delay, so release 2.0 keeps release 1.2's within 0.1 ns at each corner. The
+tree takes its delay from a longer common trunk beside the clock port. Both
+tables come from the clock report (``make clock-report``) on each release's
+final database.
+
+============== ================= ============ ============ ============ ============
+Clock          Corner            1.2 mean     2.0 mean     1.2 skew     2.0 skew
+============== ================= ============ ============ ============ ============
+``core_clk``   slow_1p08V_125C   2.977 ns     2.952 ns     0.776 ns     0.865 ns
+``core_clk``   typ_1p20V_25C     1.874 ns     1.871 ns     0.461 ns     0.565 ns
+``core_clk``   fast_1p32V_m40C   1.272 ns     1.279 ns     0.304 ns     0.423 ns
+``sample_clk`` slow_1p08V_125C   0.511 ns     0.502 ns     0.012 ns     0.018 ns
+``sample_clk`` typ_1p20V_25C     0.318 ns     0.317 ns     0.010 ns     0.018 ns
+``sample_clk`` fast_1p32V_m40C   0.210 ns     0.214 ns     0.009 ns     0.018 ns
+============== ================= ============ ============ ============ ============
+
+The memory clocks ``A_CLK`` lead the mean register arrival by 0.76 to
+0.84 ns at the slow corner in release 2.0.
 
 Release 1.2
 -----------

@@ -4,9 +4,9 @@ CROSSING_TB      ?= tb/cleavers_cs_tb.sv
 CROSSING_BENCH   ?= build/signoff/cleavers_cs_2_0/bench
 CROSSING_BUILD   ?= build/crossing_phases
 CROSSING_BAD     := $(CROSSING_BUILD)/bad
-CROSSING_PERIODS ?= 8.68 8.138 8.15
-CROSSING_RUNS    ?= test=search,case=random_1.txt,period_ns=8.15 test=reset_sample,case=normal.txt,period_ns=8.15 \
-                    test=reset_both,case=random_1.txt,period_ns=8.15 test=workload,case=workload.txt
+CROSSING_PERIODS ?= 8.68 8.138 8.2
+CROSSING_RUNS    ?= test=search,case=random_1.txt,period_ns=8.2 test=reset_sample,case=normal.txt,period_ns=8.2 \
+                    test=reset_both,case=random_1.txt,period_ns=8.2 test=workload,case=workload.txt
 CROSSING_LOGS    := $(foreach run,$(CROSSING_RUNS),$(CROSSING_BENCH)/run.$(run).log)
 PYTHON           ?= python3
 

@@ -217,7 +217,11 @@ close $handle
 repair_setup 100
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
 detailed_placement
-optimize_mirroring
+
+# Leave the cells unmirrored here
+# Two runs of this stage on the same placed database mirrored 20,708 and
+# 20,706 cells, the only difference in their logs, so the database's hash
+# would not repeat. Mirroring at placement repeated in every run.
 global_connect
 check_placement -verbose
 

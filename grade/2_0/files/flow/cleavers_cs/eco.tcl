@@ -425,7 +425,9 @@ proc add_diodes {report_file prefix} {
 
 # Mend hold and antennas, then antennas again for what the new routes leave
 lappend touched {*}[add_diodes $flow(reports)/5_2_route_antennas.rpt eco_diode]
-end_edit [lsort -unique $touched] $free
+set unique {}
+foreach net $touched { if {$net ni $unique} { lappend unique $net } }
+end_edit $unique $free
 for {set round 2} {$round <= 3} {incr round} {
   set left [check_antennas -report_file $flow(reports)/5_3_eco_antennas.rpt]
   puts "eco: $left nets break the antenna rule after round [expr {$round - 1}]"
