@@ -445,3 +445,29 @@ the old decision and ranks 5 and 7 with the new one; the unit check passed its
 gave the model's 345 words, with the decided bits of ranks 2 and 7 changed by
 the write, from the sky130 reference netlist and the routed release 1.2
 netlist, and failed on those two words alone without the write.
+
+The tests for R28 to R34 ran on release 2.0 (``runs/11_release_2_0_placement.rst``,
+``runs/12_release_2_0_clock.rst``, ``runs/13_release_2_0.rst``). R28:
+``frozen`` passed 4 of 4 items against the release 1.2 database with
+``die_area_um2`` at release 1.2's 4,307,988 um2, ``outline-check`` found the
+final database's die and 99 signal pins equal to the committed figures and
+failed on a moved pin, and ``lef-compare`` found the hand-off LEF's pins,
+order and outline equal to release 1.2's and failed on each of its eleven
+plants. R29: ``clock-compare`` gave ``core_clk`` means of 2.952, 1.871 and
+1.279 ns against 2.977, 1.874 and 1.272 ns and ``sample_clk`` within
+0.009 ns, and failed on a tree 0.15 ns late; the first 2.0 pass had failed it
+at +0.143 ns. R30: ``grade-copy-bad`` stopped the copy on a grade patch with
+one testbench hunk, while ``signoff lock`` passed on the tree. R31: the scan
+shift run passed through all eight chains on the first 2.0 pass's final
+netlist, which has the release's placement and chains, the floorplan and scan
+check found
+6,466 scan flip-flops in the chains and none of the 152 spare ones, and the
+place log names the 152 unclocked spare flip-flops. R32: ``make landing``
+passed on a clean clone in 9.7 minutes, and ``grade-sdc-bad`` stopped the 2.0
+flow on a false path from a register that does not exist. R33: at placement
+the lanes' group registers went from +0.004 ns to +2.680 ns at slow against
+8.138 ns, the workload printed ``FIGURE sample_cycles 44``, and ``make
+unit-backlog`` passed and failed on both planted faults of the segment
+selection. R34: the bench passed 16 of 16 items with the three crossing runs
+at 8.2 ns, where ``make crossing-phases`` derives 2,050 crossing phases
+against one at 8.138 ns.

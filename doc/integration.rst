@@ -60,8 +60,8 @@ Crossing bound                  One ``core_clk`` period, 8.138 ns
 Netlist, GDS, SPEF, Liberty     New, from the release 2.0 database; the
                                 Liberty model is timed at 8.138 ns
 LEF abstract                    Rewritten from the 2.0 database, with the same
-                                size and pins; the obstructions are those of
-                                the new routing
+                                size, pins and obstructions (``make
+                                lef-compare``)
 ID register                     Version field ``0x03``, as in release 1.2
 Spare cells                     A new field of 76 clusters of 12 cells, none
                                 in use, on the release 2.0 spare cell page
@@ -86,6 +86,22 @@ Clock          Corner            1.2 mean     2.0 mean     1.2 skew     2.0 skew
 
 The memory clocks ``A_CLK`` lead the mean register arrival by 0.76 to
 0.84 ns at the slow corner in release 2.0.
+
+================================ ====================== ======================
+Figure                           Release 1.2 (8.68 ns)  Release 2.0 (8.138 ns)
+================================ ====================== ======================
+Setup slack, slow, functional    +0.332 ns              +0.145 ns
+Hold slack, fast                 +0.017 ns              +0.031 ns
+Power on the workload, typical   40.15 mW               44.61 mW
+Static IR drop                   0.066%                 0.127%
+Cells as synthesized             39,912                 40,060
+Placed cells (spares included)   50,803                 49,795
+================================ ====================== ======================
+
+The release 2.0 figures come from the sign-off run on the 2.0 database, and
+the release 1.2 figures from its release record. The port budgets of the
+table below hold for both releases. At 8.138 ns a 4.3 ns input or output
+budget leaves 3.8 ns inside the block, less the 0.26 ns of uncertainty.
 
 Release 1.2
 -----------

@@ -1,0 +1,111 @@
+Release 2.0
+===========
+
+Release 2.0 is the 122.88 MHz speed grade of release 1.2, built from
+synthesis in the grade's copy of the tree (``make grade-2_0``) at commit
+``efab4be``. Its final database is
+``build/grade_2_0/src/build/cleavers_cs/6_final.odb``, SHA-256
+``25d73bf70c71c3d2feab1cd76cda706d54aeb68c99e67eb0eb815780dcbbf491``
+(``signoff/release_2_0.sha256``).
+
+Runs
+----
+
+=============================================== ========================================== ===========
+Command                                         Result                                     Time
+=============================================== ========================================== ===========
+``make landing`` (``.ci/run``), clean clone of  passed, the 2.0 flow through placement and 9.7 min
+``bfa31ee``, empty build and ``HOME``           the planted SDC name stopping the flow
+``signoff run signoff/cleavers_cs_2_0.toml``    ``SIGNOFF PASS cleavers_cs_2_0: 31 passed; 28 min
+``--record``, project checkout, database        not applicable: rebuilt, levels, record``
+``65c6154a...``
+Release 2.0 flow from the placed database in a  ``25d73bf7...`` in both                    22 to 45 min
+second folder, beside the copy
+Own checks in the copy on ``25d73bf7...``       listed below                               see below
+=============================================== ========================================== ===========
+
+The database that sign-off judged, ``65c6154a...``, was built from the flow
+files of ``efab4be`` but with the ECO stage's list of touched nets sorted by
+the address of each net's handle, which depends on the process. The release
+database ``25d73bf7...`` keeps that list in the order of insertion, which
+repeats. Both databases give the same extracted timing in the project's own
+analysis (setup +0.1455 ns at slow and hold +0.0314 ns at fast with the
+hand-off parasitics) and the same clock report to the picosecond.
+
+Sign-off figures (``65c6154a...``)::
+
+  figures: bench_sample_cycles=44 synth_cells=40060 die_area_um2=4.308e+06 core_area_um2=4.2181e+06 cell_area_um2=8.5926e+05
+    wire_length_um=2.9543e+06 power_mw=44.607 period_ns=8.138 setup_slack_ns=0.14547 hold_slack_ns=0.03136
+  SIGNOFF PASS cleavers_cs_2_0: 31 passed; not applicable: rebuilt, levels, record
+
+Frozen ports, pins, pin order and outline against the release 1.2 database:
+4 of 4. Faults: 14 of 14, each named check failing on its fault. The excerpt
+is ``runs/13_release_2_0_signoff.txt``.
+
+Own checks in the copy (``make -C build/grade_2_0/src -f grade/2_0/grade.mk``)
+on the release database: ``spare-page-check``, ``lef-compare`` and
+``lef-compare-bad`` (eleven plants), ``lef-reference-check`` and its
+``-bad`` twin, ``clock-compare`` and ``clock-compare-bad``,
+``clock-trunk-bad`` and ``port-compare`` (the model's 345 words from the
+sky130 and routed IHP netlists, with the MARGIN write). On the first pass's
+final database with the mended ECO, in a second folder: the floorplan and
+scan check and its twin, ``outline-check`` and ``outline-check-bad``,
+``power-sources-check``, ``scan-shift`` (8 chains, no spare), the four-state
+run, ``check-layout``, ``check-topmetal2`` and their twins. The unit checks
+(clears 61, MARGIN 34, backlog 17 checks, with their plants) ran on the
+copy's RTL.
+
+From the first pass to the release
+----------------------------------
+
+=============================================== ==========================================================
+Change                                          Reason
+=============================================== ==========================================================
+Sign-off reads ``grade/2_0/sdc/`` of the copy   The landing's early run read the tree's 8.68 ns clocks
+ECO reroutes every net its extraction finds     The router left ``spare_34_inv_b/A`` off its tie net
+open, and stops on one left open                with no violation; sign-off's ``parasitics`` failed
+ECO splits clock nets past a fanout of 8        The ``sample_clk`` root drove 16 branch buffers
+Hold target 30 ps in the ECO stage              The 20 ps target keeps about 15 ps at sign-off
+Branches buffered every 200 um, trunk buffers   The first pass's mean insertion was 0.143 ns late at slow
+beside the clock port, the last set by the ECO
+ECO sizes weak drivers on setup paths           The second pass's extracted setup was -0.164 ns, through
+                                                a ``sg13g2_buf_1`` that slewed 0.74 ns in confirmation
+No mirroring in the clock stage                 Two runs of the stage mirrored 20,708 and 20,706 cells
+ECO keeps its touched nets in insertion order   Sorting by handle changed the database between processes
+Crossing runs at 8.2 ns, not 8.15 ns            ``reset_both`` made 928 checks at 8.15 ns, 15,027 at 8.2
+=============================================== ==========================================================
+
+============================ =============== =============== ===============
+Pass                         Setup, slow     Hold, fast      core_clk mean,
+                                                             slow
+============================ =============== =============== ===============
+First (``ad92d3e`` flow)     +0.069 ns       +0.033 ns       3.120 ns
+Second, before the ECO trim  -0.164 ns (ECO) -0.046 ns (ECO) 2.858 ns
+Release (``efab4be``)        +0.145 ns       +0.031 ns       2.952 ns
+============================ =============== =============== ===============
+
+Setup and hold of the first pass and the release are sign-off's; the second
+pass's are the ECO stage's own figures before its edits, on the same
+extraction.
+
+Crossing phases
+---------------
+
+``make crossing-phases`` derives the phase of every ``sample_clk`` edge in
+the core cycle from the testbench's clocks, over the samples of each run.
+At 8.138 ns every edge falls 3.250 ns after a ``core_clk`` edge, in every
+run. At 8.2 ns each ``sample_clk`` period moves the phase by 0.372 ns: the
+edges take 2,050 distinct phases and reach every 1/32 of the core cycle
+within 171 edges, or 90 of the edges on which ``smp_valid`` writes the FIFO,
+against 2,170 phases within 281 edges at 8.68 ns. Each of the three crossing
+runs takes 58,088 to 207,724 edges. The table is
+``runs/13_release_2_0_crossing.txt``.
+
+What was not run
+----------------
+
+The clean-checkout ``make signoff`` of all four releases, ``make handoff``
+and the ``--release`` run of release 2.0 from a clean checkout were started
+on ``efab4be`` and are recorded below if they ended. The own checks
+``antenna-strict``, ``clock-report-bad``, ``remap-check`` and the
+``port-compare`` twins ran only in that clean run.

@@ -6,11 +6,31 @@ samples against the 32 SYNC-DL codes in real time, keeps a leaky-accumulated
 metric for every chip position of the subframe, picks the best eight
 positions, and confirms each with a frequency estimate, a coherent
 correlation and the DwPTS phase quadruple. It is one flat block,
-`cleavers_cs`, at 115.2 MHz, with eight 512x64 single-port SRAMs on an
-L-shaped outline. The sky130 build of the same RTL is the synthesized
-reference.
+`cleavers_cs`, with eight 512x64 single-port SRAMs on an L-shaped outline,
+at 115.2 MHz in releases 1.0 to 1.2 and at 122.88 MHz in release 2.0. The
+sky130 build of the same RTL is the synthesized reference.
 
-![Routed layout of release 1.2](runs/layout_final.png)
+![Routed layout of release 2.0](runs/layout_final.png)
+
+**Release 2.0 is commit `efab4be`.** It is the 122.88 MHz speed grade of
+release 1.2: the same function at interface revision 3, with `core_clk` at
+8.138 ns, and a drop-in for release 1.2, whose outline, ports, pin shapes,
+pin order and TopMetal1 straps it keeps. Everything inside the outline is
+built again from synthesis in a copy of the tree (`make grade-2_0`, folder
+`grade/2_0`). The RTL registers the segment selection that all correlator
+lanes share, so a sample still takes 44 cycles. The clock tree keeps release
+1.2's mean register insertion within 0.03 ns at every corner, from a trunk
+of three buffers beside the clock port, the last of them set by the ECO
+stage on extracted parasitics. In the project's checkout on the release
+database (SHA-256 `25d73bf7...`, whose timing equals that of the database
+`65c6154a...` that sign-off judged), `signoff run signoff/cleavers_cs_2_0.toml`
+ended `SIGNOFF PASS cleavers_cs_2_0: 31 passed`. The clean-checkout
+`make signoff` of all four releases, `make handoff` and the `--release`
+run of release 2.0 are the open step of this release. The records are
+`runs/11_release_2_0_placement.rst`, `runs/12_release_2_0_clock.rst` and
+`runs/13_release_2_0.rst`. The picture above is the release 2.0 database
+(`make picture-final`), with the memories in grey and the spare clusters
+framed.
 
 **Release 1.2 is commit `87f609a`.** It carries interface revision 3, in
 which a WRITE_REG to MARGIN is taken at any time, a search running or not,
@@ -27,10 +47,10 @@ SHA-256, ran every release's own checks, and ended `SIGNOFF PASS` for
 `make handoff` read back every view (47 checks), `make
 handoff-readback-bad` caught its 7 plants, and `signoff run
 signoff/cleavers_cs_1_2.toml --release` ended `SIGNOFF PASS
-cleavers_cs_1_2: 31 passed; not applicable: lock, rebuilt, levels`. The record is `runs/10_release_1_2.rst`. The picture above
-is the release 1.2 database (`make picture-final`), with the memories in
-grey, the release 1.1 patch cells as red marks, the spare clusters framed
-and the spares in use as black squares.
+cleavers_cs_1_2: 31 passed; not applicable: lock, rebuilt, levels`. The record is `runs/10_release_1_2.rst`. The release 1.2 layout
+is in `runs/layout_1_2.png`, with the memories in grey, the release 1.1
+patch cells as red marks, the spare clusters framed and the spares in use
+as black squares.
 
 **Release 1.1 is commit `7fc96b4`.** It carries interface revision 2, in
 which a WRITE_REG to STATUS or SAMPLE_CYCLES clears that register at any
@@ -56,6 +76,7 @@ script, the flow patches that its ECO and final stages need, and its notes.
 | 1.0 | `make` | `build/cleavers_cs/6_final.odb` | `signoff/cleavers_cs.toml` (`cleavers_cs`) |
 | 1.1 | `make eco-1_1` | `build/eco_1_1/src/build/eco_1_1/cleavers_cs_1_1.odb` | `signoff/cleavers_cs_1_1.toml` (`cleavers_cs_1_1`) |
 | 1.2 | `make eco-1_2` | `build/eco_1_2/src/build/eco_1_2/cleavers_cs_1_2.odb` | `signoff/cleavers_cs_1_2.toml` (`cleavers_cs_1_2`) |
+| 2.0 | `make grade-2_0` | `build/grade_2_0/src/build/cleavers_cs/6_final.odb` | `signoff/cleavers_cs_2_0.toml` (`cleavers_cs_2_0`) |
 
 `make eco-1_1` copies the tree into `build/eco_1_1/src`, applies the patches
 listed in `eco/1_1/series`, synthesizes the copy for IHP and sky130, and runs
@@ -68,7 +89,50 @@ counts. `make release-hash-1_0`, `release-hash-1_1` and `release-hash-1_2`
 compare each database with its committed SHA-256. `make signoff` builds every release in order and runs
 the sign-off command and the release's own checks on each.
 
-## Targets and results
+`make grade-2_0` copies the tree into `build/grade_2_0/src` with
+`scripts/grade_copy.sh`, applies the patches listed in `grade/2_0/series`
+(the function patches of releases 1.1 and 1.2, then the grade's RTL patch),
+lays the whole files of `grade/2_0/files` over the copy, and runs the whole
+flow there from synthesis on 8 threads. The copy step first compares the
+copy's testbench, model, cases and bench runs with those of the release 1.2
+copy and stops on any difference but the core period (`make
+grade-copy-bad` plants a testbench hunk in the grade patch).
+`make release-hash-2_0` compares the database with
+`signoff/release_2_0.sha256`. Two builds from the placed database, one in
+the copy and one in a second folder, gave the same final database, and a
+clean clone gave the same placed database as the copy. The notes of the
+grade are `grade/2_0/notes.rst`.
+
+## Targets and results, release 2.0
+
+Figures are from the run named (see `runs/`). "Sign-off" is `signoff run
+signoff/cleavers_cs_2_0.toml --record` in the project's checkout on the
+database `65c6154a...`, built with the flow files of `efab4be` but for the
+order in which the ECO stage listed its touched nets; the release database
+`25d73bf7...` repeats its timing figures to the picosecond in the project's
+own timing (`runs/13_release_2_0.rst`). "Clock report" is `make
+clock-report` and `make clock-compare` in the grade's copy on the release
+database.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Core clock | 122.88 MHz (8.138 ns), setup uncertainty 0.26 ns, hold 0.05 ns | setup +0.145 ns (slow corner, `func`), hold +0.031 ns (fast corner) after the delay-cell round | sign-off |
+| Hold at fast | at least +20 ps after a delay-cell round | +31 ps in both modes (49 delay cells) | sign-off |
+| Clock insertion | mean register insertion within 0.1 ns of release 1.2's at slow, typical and fast | `core_clk` 2.952, 1.871 and 1.279 ns against 2.977, 1.874 and 1.272 ns (-0.025, -0.003, +0.007); `sample_clk` within 0.009 ns | clock report |
+| Drop-in | ports, pin shapes, pin order and outline of release 1.2 | `frozen` 4 of 4 against the release 1.2 database; the outline figures read back equal | sign-off; `outline-check` |
+| Throughput | 48 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles` goal) | sign-off |
+| Outline | bounding box at most 4,310,000 um2 | 2,364.48 x 1,821.96 um (4.308 mm2), that of release 1.2; 0.5220 utilization over the L at the floorplan | sign-off |
+| Bench | the locked testbench, model and cases | bench 16 of 16, with the workload and most runs at 8.138 ns and the three crossing runs at 8.2 ns; coverage, mutants and the gate-level runs pass | sign-off |
+| Faults | the release 1.2 faults and the 2.0 change | 14 of 14 caught, three of them in the registered segment selection (one only by `unit-backlog`) | sign-off |
+| Size | about 33,000 cells (planning estimate) | 40,060 cells as synthesized; 49,795 placed cells, 912 of them spares | sign-off |
+| Spare cells | clusters of 12 on a grid about 200 um apart, near 2% of the cell area | 76 clusters, 195 x 200 um grid, 2.01%, none in a scan chain | `grade/2_0/spare_cells.rst` |
+| Electrical | kit limits | slew, capacitance and fanout pass at every corner | sign-off |
+| Static IR drop | 3% per rail | 0.127% (1.53 mV) at the workload | sign-off `ir` |
+| Power | reported | 44.61 mW on the workload at 122.88 MHz, typical corner | sign-off `power` |
+| DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, antenna 1 of 1 | sign-off |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS cleavers_cs_2_0: 31 passed` | sign-off |
+
+## Targets and results, release 1.2
 
 Figures are from the run named (see `runs/`). "Sign-off" is `make signoff`
 on a clean checkout of `c52024c`, the tree of release 1.2 (`87f609a`)
@@ -115,12 +179,15 @@ record and in `runs/signoff.csv`.
 |---|---|
 | `make` | Release 1.0 to its final database, netlist, DEF, SPEF and GDS in `build/cleavers_cs` |
 | `make eco-1_1`, `eco-1_2` | Release 1.1 and release 1.2, each in its patched copy of the tree, `build/eco_1_1/src` and `build/eco_1_2/src` |
-| `make release-hash-1_0`, `release-hash-1_1`, `release-hash-1_2` | Each release database compared with its committed SHA-256 (`release-hash-bad` plants a wrong hash and a missing database) |
+| `make grade-2_0` | Release 2.0 from synthesis in its copy of the tree, `build/grade_2_0/src` |
+| `make grade-copy-bad`, `grade-sdc-bad` | A grade patch with a testbench hunk must stop the copy; a 2.0 constraint that names nothing must stop the 2.0 flow |
+| `make release-hash-1_0`, `release-hash-1_1`, `release-hash-1_2`, `release-hash-2_0` | Each release database compared with its committed SHA-256 (`release-hash-bad` plants a wrong hash and a missing database) |
 | `make signoff` | Every release, the sign-off run of each configuration, and each release's own checks (logs in `build/release_logs`) |
-| `make landing` | The landing checks, as `.ci/run` calls them: every release's patches applied to the tree, lock, design, bench, coverage and mutants on the newest release's configuration and its unit checks, then the tree's flow through placement with the early sign-off run and the floorplan check |
+| `make landing` | The landing checks, as `.ci/run` calls them: every release's patches applied to the tree, the 2.0 copy and its comparison with release 1.2's bench, lock, design, bench, coverage and mutants on `cleavers_cs_2_0` and the unit checks in the 2.0 copy, then the 2.0 flow through placement with the early sign-off run, the floorplan and scan check, and the planted SDC name |
 | `make patch-apply-check`, `patch-apply-check-bad` | Every release's patches applied to the tree in order; a patch with a changed context line must stop the copy |
 | `make eco-trace-1_2`, `eco-trace-1_2-bad` | The worst paths to the largest 1.2 losses on untouched endpoints, traced stage by stage on the 1.1 and 1.2 databases with the SPEF coupling of each net whose load moved (after `make signoff`); the comparison must fail on a path report cut short |
-| `make handoff`, `handoff-readback-bad` | The hand-off views of the newest release, each read back, with a manifest; and the read-back on planted bad views |
+| `make handoff`, `handoff-readback-bad` | The hand-off views of the newest release, 2.0, each read back, with a manifest; and the read-back on planted bad views |
+| `make crossing-phases`, `crossing-phases-bad` | The sample-crossing phases that each bench period reaches over a run's samples, from the testbench's clocks and the 2.0 bench logs (after the 2.0 sign-off run) |
 | `make picture`, `picture-final` | The placed layout of release 1.0 and the final layout of the newest release, under `runs/` |
 | `make bench` | Sign-off bench runs on the tree's RTL (release 1.0) |
 | `make lanes` | Bench at three, four and five lanes |
@@ -132,9 +199,17 @@ record and in `runs/signoff.csv`.
 | `make check-floorplan` | Floorplan and scan targets on the placed design |
 
 Each release's own checks run through its own make file: `make -f
-scripts/release_1_0.mk TARGET` in the tree for release 1.0, and `make -C
-build/eco_1_N/src -f eco/1_N/release.mk TARGET` in the copy of a later
-release (the tree's make passes the earlier release's database). Their
+scripts/release_1_0.mk TARGET` in the tree for release 1.0, `make -C
+build/eco_1_N/src -f eco/1_N/release.mk TARGET` in the copy of an ECO
+release (the tree's make passes the earlier release's database), and `make
+-C build/grade_2_0/src -f grade/2_0/grade.mk TARGET` for release 2.0.
+Release 2.0's list adds the floorplan and scan check with no spare in a
+chain, the outline figures against the release 1.2 database
+(`outline-check`), the clock report against release 1.2's table
+(`clock-compare`) with the clock trunk (`clock-trunk`), the hand-off LEF
+against release 1.2's (`lef-compare`, `lef-reference-check`), the spare cell
+page, and the unit checks of the clears, of MARGIN and of the correlator
+under a sample backlog (`unit-backlog`). Their
 `release-checks` target runs the list that `make signoff` runs: scan shift,
 four-state run with traffic, final layout, TopMetal2, the strict antenna
 deck, clock report, report-stream comparison and remap table, and the feed
@@ -163,16 +238,56 @@ from committed files by `make signoff` (which writes `runs/signoff.csv`),
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | Synthesis and the OpenROAD Tcl flow |
 | `scripts/` | The project's own checks, hand-off views, pictures and feed points |
-| `eco/` | One folder for each release after 1.0: patches, ECO script, make file, faults, notes |
+| `eco/` | One folder for each ECO release after 1.0: patches, ECO script, make file, faults, notes |
+| `grade/` | One folder for each speed grade: patch series, whole flow files, make file, reference tables of release 1.2, faults, notes |
 | `signoff/` | Sign-off configuration of each release, locked limits, feed points, release hashes |
 | `doc/` | Specification, interface, unit page, review table, kit port, integration notes, pin placement |
 | `runs/` | Records of the runs that decided something |
 
 ## Open items
 
-Nothing that sign-off judges is open, and `signoff/pending` holds no row.
-The items below are what sign-off does not judge or judges only in part, and
-what the runs left.
+Nothing that sign-off judges is open, and `signoff/pending` and `tb/pending`
+hold no row. The items below are what sign-off does not judge or judges
+only in part, and what the runs left.
+
+Release 2.0:
+
+- The clean-checkout `make signoff` of all four releases, `make handoff` and
+  `signoff run signoff/cleavers_cs_2_0.toml --release` from a clean
+  checkout of the release commit are not yet recorded. The sign-off figures
+  above are from the project's checkout.
+- The clock tree matches release 1.2's mean insertion from a longer common
+  trunk, but its skew grew from 0.776 to 0.865 ns at slow: the branches
+  beyond the trunk did not get shorter in spread. The ECO stage adds trunk
+  buffers in steps of about 0.11 ns at slow, so the mean can land up to
+  0.055 ns off release 1.2's; it adds buffers and never removes one.
+- Setup slack at slow is +0.145 ns, against +0.332 ns for release 1.2 at its
+  slower clock. The worst endpoints are confirmation's segment registers
+  and the report link's outputs. The ECO stage sized one weak driver on
+  them (a `sg13g2_buf_1` that slewed 0.74 ns) and checks no other setup
+  path after its edits; sign-off does.
+- The locked bench does not catch a segment register that takes the shifted
+  window on the shift edge (fault `segment_after_shift`), because its
+  samples rarely wait in the FIFO. `make unit-backlog` catches it by running
+  the correlator with and without a backlog; it compares the two runs with
+  each other and has no absolute reference, so a fault that is wrong the
+  same way in both (as `chips_not_registered`, which the bench catches)
+  passes it.
+- The crossing phases of R34 are derived from the testbench's clocks and
+  the run lengths (`make crossing-phases`), not measured in a trace. The run
+  `reset_both` makes 928 checks at 8.15 ns and 15,027 at 8.2 ns, so the
+  crossing runs use 8.2 ns.
+- The detailed router left one spare input off its tie net with no
+  violation reported on the first 2.0 pass. The ECO stage now reroutes every
+  net that its extraction finds open and stops if one stays open, but the
+  router's cause was not found.
+- The clock stage leaves out `optimize_mirroring`, which mirrored 20,708 and
+  20,706 cells in two runs on the same placed database. The later stages
+  gave the same database from either, so only the clock stage's own
+  database would not have repeated.
+- As in release 1.x, `bin_update` sits at the inner ends of the west bank
+  channels and `cand_capture` in the centre of the upper arm, not where the
+  floorplan table puts them (`runs/11_release_2_0_placement.rst`).
 
 Release 1.2:
 
@@ -222,7 +337,8 @@ Releases 1.1 and 1.0:
   or a buffer where a gate slews past 0.3 ns, a buffer for fanout over 8),
   not by the resizer, which stops when the released cells are dont_touch.
 
-- Size is 39,985 cells as synthesized at three lanes, the smallest setting,
+- Size as synthesized at three lanes, the smallest setting, is 39,985 cells
+  for release 1.1, 39,912 for release 1.2 and 40,060 for release 2.0,
   against the planning estimate of about 33,000. The specification gives the
   corrected size of about 40,000 cells. The locked `cells` figure of 66,000
   is a ceiling at twice the planning estimate.
