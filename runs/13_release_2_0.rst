@@ -16,8 +16,8 @@ Command                                         Result                          
 =============================================== ========================================== ===========
 ``make landing`` (``.ci/run``), clean clone of  passed, the 2.0 flow through placement and 9.7 min
 ``bfa31ee``, empty build and ``HOME``           the planted SDC name stopping the flow
-``signoff run signoff/cleavers_cs_2_0.toml``    ``SIGNOFF PASS cleavers_cs_2_0: 31 passed; 28 min
-``--record``, project checkout, database        not applicable: rebuilt, levels, record``
+``signoff run signoff/cleavers_cs_2_0.toml``    SIGNOFF PASS, 31 passed; not applicable:   28 min
+``--record``, project checkout, database        rebuilt, levels, record
 ``65c6154a...``
 Release 2.0 flow from the placed database in a  ``25d73bf7...`` in both                    22 to 45 min
 second folder, beside the copy

@@ -47,7 +47,21 @@ Release 1.1, ``7fc96b4``     ECO final  +0.332            +0.017 (fast)         
 Release 1.2, first candidate ECO final  +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release 1.2
 Release 1.2, ``87f609a``     ECO final  +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release 1.2
 1.2 clean run, ``c52024c``   ECO final  +0.332            +0.017 (fast)            0 (deck)   852,851 um2 cells release 1.2
+2.0 without the RTL patch    placement  +0.004   0.00     not repaired                        52.2% of the L    release 2.0 place
+2.0 first pass, ``ad92d3e``  placement  +0.04    0.00     not repaired                        52.2% of the L    release 2.0 place
+Same                         clock tree 0.000    0.00     +0.283 / +0.083                                       release 2.0 clock
+Same                         global rte -0.068   -0.07    +0.198 / +0.053 43                                    release 2.0 clock
+Same                         route      -0.070   -0.07    +0.196 / +0.052          0 (router)                   release 2.0 clock
+Same, sign-off               final      +0.069            +0.033 (fast)            0 (deck)   857,020 um2 cells release 2.0
+Release 2.0, ``efab4be``     clock tree 0.000    0.00     +0.169 / +0.100                                       release 2.0 clock
+Same                         global rte 0.000    0.00     -0.145 / -0.128 52                                    release 2.0 clock
+Same                         route      0.000    0.00     -0.144 / -0.128          0 (router)                   release 2.0 clock
+Sign-off on ``65c6154a``     final      +0.145            +0.031 (fast)            0 (deck)   859,258 um2 cells release 2.0
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
+
+Release 2.0 kept the first pass's placed database, which a clean clone
+repeated. Its placement WNS rows give the worst endpoint's slack, as the
+stage's summary prints 0.000 for any positive slack.
 
 The DRC column is the router's own count, or sign-off's routing markers on
 the trial rows, or the kit's deck in sign-off on the routed passes; overflow
