@@ -69,8 +69,8 @@ Spare cells                     A new field of 76 clusters of 12 cells, none
 
 Your link registers are balanced to the block's mean register insertion
 delay, so release 2.0 keeps release 1.2's within 0.1 ns at each corner. The
-tree takes its delay from a longer common trunk beside the clock port. Both
-tables come from the clock report (``make clock-report``) on each release's
+tree takes its delay from a longer common trunk beside the clock port. The
+table comes from the clock report (``make clock-report``) on each release's
 final database.
 
 ============== ================= ============ ============ ============ ============
