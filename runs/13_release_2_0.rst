@@ -21,22 +21,25 @@ Command                                         Result                          
 ``65c6154a...``
 Release 2.0 flow from the placed database in a  ``25d73bf7...`` in both                    22 to 45 min
 second folder, beside the copy
+``signoff run signoff/cleavers_cs_2_0.toml``    SIGNOFF PASS, 32 passed; not applicable:   34 min
+``--release``, project checkout, database       rebuilt, levels; record 16 of 16
+``25d73bf7...``
 Own checks in the copy on ``25d73bf7...``       listed below                               see below
 =============================================== ========================================== ===========
 
-The database that sign-off judged, ``65c6154a...``, was built from the flow
-files of ``efab4be`` but with the ECO stage's list of touched nets sorted by
-the address of each net's handle, which depends on the process. The release
+The ``--record`` run judged ``65c6154a...``, built from the flow files of
+``efab4be`` but with the ECO stage's list of touched nets sorted by the
+address of each net's handle, which depends on the process. The release
 database ``25d73bf7...`` keeps that list in the order of insertion, which
-repeats. Both databases give the same extracted timing in the project's own
-analysis (setup +0.1455 ns at slow and hold +0.0314 ns at fast with the
-hand-off parasitics) and the same clock report to the picosecond.
+repeats. Both give the same figures in sign-off, and the ``--release`` run
+on the release database compared them with the recorded ones (record 16 of
+16).
 
-Sign-off figures (``65c6154a...``)::
+Sign-off figures (``--release`` run on ``25d73bf7...``)::
 
   figures: bench_sample_cycles=44 synth_cells=40060 die_area_um2=4.308e+06 core_area_um2=4.2181e+06 cell_area_um2=8.5926e+05
     wire_length_um=2.9543e+06 power_mw=44.607 period_ns=8.138 setup_slack_ns=0.14547 hold_slack_ns=0.03136
-  SIGNOFF PASS cleavers_cs_2_0: 31 passed; not applicable: rebuilt, levels, record
+  SIGNOFF PASS cleavers_cs_2_0: 32 passed; not applicable: rebuilt, levels
 
 Frozen ports, pins, pin order and outline against the release 1.2 database:
 4 of 4. Faults: 14 of 14, each named check failing on its fault. The excerpt

@@ -21,12 +21,11 @@ built again from synthesis in a copy of the tree (`make grade-2_0`, folder
 lanes share, so a sample still takes 44 cycles. The clock tree keeps release
 1.2's mean register insertion within 0.03 ns at every corner, from a trunk
 of three buffers beside the clock port, the last of them set by the ECO
-stage on extracted parasitics. In the project's checkout on the release
-database (SHA-256 `25d73bf7...`, whose timing equals that of the database
-`65c6154a...` that sign-off judged), `signoff run signoff/cleavers_cs_2_0.toml`
-ended `SIGNOFF PASS cleavers_cs_2_0: 31 passed`. The clean-checkout
-`make signoff` of all four releases, `make handoff` and the `--release`
-run of release 2.0 are the open step of this release. The records are
+stage on extracted parasitics. In the project's checkout, `signoff run
+signoff/cleavers_cs_2_0.toml --release` on the release database (SHA-256
+`25d73bf7...`) ended `SIGNOFF PASS cleavers_cs_2_0: 32 passed; not
+applicable: rebuilt, levels`. A clean checkout of `efab4be` rebuilt the
+release 2.0 database from synthesis to the same SHA-256. CLEAN_RUN_README The records are
 `runs/11_release_2_0_placement.rst`, `runs/12_release_2_0_clock.rst` and
 `runs/13_release_2_0.rst`. The picture above is the release 2.0 database
 (`make picture-final`), with the memories in grey and the spare clusters
@@ -106,13 +105,10 @@ grade are `grade/2_0/notes.rst`.
 ## Targets and results, release 2.0
 
 Figures are from the run named (see `runs/`). "Sign-off" is `signoff run
-signoff/cleavers_cs_2_0.toml --record` in the project's checkout on the
-database `65c6154a...`, built with the flow files of `efab4be` but for the
-order in which the ECO stage listed its touched nets; the release database
-`25d73bf7...` repeats its timing figures to the picosecond in the project's
-own timing (`runs/13_release_2_0.rst`). "Clock report" is `make
-clock-report` and `make clock-compare` in the grade's copy on the release
-database.
+signoff/cleavers_cs_2_0.toml --release` in the project's checkout on the
+release database `25d73bf7...` (`runs/13_release_2_0.rst`). "Clock report"
+is `make clock-report` and `make clock-compare` in the grade's copy on the
+same database.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -130,7 +126,7 @@ database.
 | Static IR drop | 3% per rail | 0.127% (1.53 mV) at the workload | sign-off `ir` |
 | Power | reported | 44.61 mW on the workload at 122.88 MHz, typical corner | sign-off `power` |
 | DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, antenna 1 of 1 | sign-off |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS cleavers_cs_2_0: 31 passed` | sign-off |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS cleavers_cs_2_0: 32 passed` with the release bars, record 16 of 16 | sign-off |
 
 ## Targets and results, release 1.2
 
