@@ -25,7 +25,9 @@ stage on extracted parasitics. In the project's checkout, `signoff run
 signoff/cleavers_cs_2_0.toml --release` on the release database (SHA-256
 `25d73bf7...`) ended `SIGNOFF PASS cleavers_cs_2_0: 32 passed; not
 applicable: rebuilt, levels`. A clean checkout of `efab4be` rebuilt the
-release 2.0 database from synthesis to the same SHA-256. CLEAN_RUN_README The records are
+release 2.0 database from synthesis to the same SHA-256. The clean-checkout
+`make signoff` of all four releases, `make handoff` and the `--release` run
+from that checkout are the open step of this release. The records are
 `runs/11_release_2_0_placement.rst`, `runs/12_release_2_0_clock.rst` and
 `runs/13_release_2_0.rst`. The picture above is the release 2.0 database
 (`make picture-final`), with the memories in grey and the spare clusters
