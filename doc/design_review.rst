@@ -463,8 +463,10 @@ netlist, which has the release's placement and chains, the floorplan and scan
 check found
 6,466 scan flip-flops in the chains and none of the 152 spare ones, and the
 place log names the 152 unclocked spare flip-flops. R32: ``make landing``
-passed on a clean clone in 9.7 minutes, and ``grade-sdc-bad`` stopped the 2.0
-flow on a false path from a register that does not exist. R33: at placement
+passed on a clean clone in 9.7 minutes, ``grade-sdc-bad`` stopped the 2.0
+flow on a false path from a register that does not exist, and ``.ci/run`` on
+a scratch commit with that false path in the grade's clocks failed after
+5.2 minutes at the 2.0 floorplan. R33: at placement
 the lanes' group registers went from +0.004 ns to +2.680 ns at slow against
 8.138 ns, the workload printed ``FIGURE sample_cycles 44``, and ``make
 unit-backlog`` passed and failed on both planted faults of the segment

@@ -42,8 +42,7 @@ Sign-off figures (``--release`` run on ``25d73bf7...``)::
   SIGNOFF PASS cleavers_cs_2_0: 32 passed; not applicable: rebuilt, levels
 
 Frozen ports, pins, pin order and outline against the release 1.2 database:
-4 of 4. Faults: 14 of 14, each named check failing on its fault. The excerpt
-is ``runs/13_release_2_0_signoff.txt``.
+4 of 4. Faults: 14 of 14, each named check failing on its fault.
 
 Own checks in the copy (``make -C build/grade_2_0/src -f grade/2_0/grade.mk``)
 on the release database: ``spare-page-check``, ``lef-compare`` and
@@ -104,11 +103,62 @@ against 2,170 phases within 281 edges at 8.68 ns. Each of the three crossing
 runs takes 58,088 to 207,724 edges. The table is
 ``runs/13_release_2_0_crossing.txt``.
 
+Clean checkout of ``efab4be``
+-----------------------------
+
+``make signoff`` ran on a clean clone of ``efab4be`` with an empty build
+folder and an empty ``HOME``, from 13:17 to 14:40:
+
+========================== ===================================================================
+Step                       Result
+========================== ===================================================================
+Release hashes             1.0 ``bd0b2719...``, 1.1 ``7f6b3ec5...``, 1.2 ``fee6eb8f...`` and
+                           2.0 ``25d73bf7...``, each equal to its committed SHA-256; the 2.0
+                           database was built there from synthesis
+``sign-1_0``               ``SIGNOFF PASS cleavers_cs: 28 passed``
+``checks-1_0``,            passed, every plant caught
+``checks-1_1``,
+``checks-1_2``
+``reference-2_0``          passed: ``grade/2_0/clock_1_2.txt`` is the clock report of the
+                           release 1.2 database
+``checks-2_0``             failed on ``antenna-strict`` alone: 30 markers on one net, the
+                           candidate memory's read data bit 22, at a ratio of 200.9 against
+                           200 on Metal3 and above; every other check passed and caught its
+                           plants
+``sign-1_1``,              ended in errors when the disk filled: the sign-off command could
+``sign-1_2``, ``sign-2_0`` not copy the project for the faults (``No space left on device``)
+========================== ===================================================================
+
+The disk filled with earlier work folders of the project's own runs, which
+were then removed. ``make handoff`` and the ``--release`` run in that clone
+did not run for the same reason.
+
+The strict deck sees no diffusion inside the memory, which is a black box
+there, and the router's antenna check, which counts the memory's output
+diffusion, passed the net. Its only load, the capture register, stands
+8 um from the memory pin.
+
+Memory output diodes, a trial
+-----------------------------
+
+A trial commit put a diode beside the farthest load of every memory output
+net in the ECO stage (470 diodes, database ``211c7da0...``). ``signoff run
+--release`` passed on it (32 items, setup +0.152 ns), but the strict deck
+marked the same net at the same ratio, 200.9::
+
+  antenna_strict: worst  1 Ant.b_Metal3 ratio 200.9 at (1825.015, 775.680) um, 6 gates, memory A_DOUT: u_confirm/word[22]$_DFF_PN0_
+  antenna_strict: FAIL 30 markers on 1 net in Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+
+The deck takes a net as protected where a diode of more than 0.16 um2 joins
+it at or below the layer judged. The diode on ``mem_rdata[22]`` stood 7 um
+from the register, and its connection to the register's branch of the net,
+which may run through the memory pin that the deck sees only as a black box,
+was not traced. The diodes were taken out again, and the release keeps the
+database of ``efab4be``.
+
 What was not run
 ----------------
 
-The clean-checkout ``make signoff`` of all four releases, ``make handoff``
-and the ``--release`` run of release 2.0 from a clean checkout were started
-on ``efab4be`` and are recorded below if they ended. The own checks
-``antenna-strict``, ``clock-report-bad``, ``remap-check`` and the
-``port-compare`` twins ran only in that clean run.
+A clean-checkout ``make signoff`` of all four releases that ends, with
+``make handoff`` and the ``--release`` run in the same checkout, is not yet
+run. ``make handoff`` of release 2.0 was not run anywhere.

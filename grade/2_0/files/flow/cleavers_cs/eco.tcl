@@ -423,42 +423,6 @@ proc add_diodes {report_file prefix} {
   return $nets
 }
 
-# Put a diode on each memory output net
-# The kit's antenna deck in its stricter form sees no diffusion in the
-# memory, a black box there, and found a read data net of the candidate
-# memory at 200.9 against 200 (clean run of the first 2.0 release commit),
-# though its only load, the capture register, stands 8 um from the pin. The
-# router's own check counts the memory's output diffusion and passed it. So
-# every memory output net gets a diode beside its farthest load.
-set dout_diodes 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
-    set pin [$iterm getBBox]
-    set far ""
-    set farthest -1
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal] || [$load getInst] eq $inst} continue
-      lassign [[$load getInst] getLocation] x y
-      set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
-      if {$distance > $farthest} {
-        set farthest $distance
-        set far $load
-      }
-    }
-    if {$far eq ""} continue
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_memory_diode_$dout_diodes]
-    [$diode findITerm A] connect $net
-    lassign [[$far getInst] getLocation] x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    lappend touched $net
-    incr dout_diodes
-  }
-}
-puts "eco: $dout_diodes diodes on memory output nets"
-
 # Mend hold and antennas, then antennas again for what the new routes leave
 lappend touched {*}[add_diodes $flow(reports)/5_2_route_antennas.rpt eco_diode]
 set unique {}

@@ -24,10 +24,14 @@ of three buffers beside the clock port, the last of them set by the ECO
 stage on extracted parasitics. In the project's checkout, `signoff run
 signoff/cleavers_cs_2_0.toml --release` on the release database (SHA-256
 `25d73bf7...`) ended `SIGNOFF PASS cleavers_cs_2_0: 32 passed; not
-applicable: rebuilt, levels`. A clean checkout of `efab4be` rebuilt the
-release 2.0 database from synthesis to the same SHA-256. The clean-checkout
-`make signoff` of all four releases, `make handoff` and the `--release` run
-from that checkout are the open step of this release. The records are
+applicable: rebuilt, levels`. A clean checkout of `efab4be` rebuilt all four
+release databases to their committed SHA-256 values (release 2.0 from
+synthesis), passed `SIGNOFF PASS cleavers_cs` and the own checks of releases
+1.0 to 1.2, and passed every own check of release 2.0 but the stricter
+antenna deck, which marks one memory read data net at a ratio of 200.9
+against 200; its last three sign-off runs ended when the disk filled. That
+miss and the clean-checkout `make signoff`, `make handoff` and `--release`
+runs are the open items of this release. The records are
 `runs/11_release_2_0_placement.rst`, `runs/12_release_2_0_clock.rst` and
 `runs/13_release_2_0.rst`. The picture above is the release 2.0 database
 (`make picture-final`), with the memories in grey and the spare clusters
@@ -99,9 +103,9 @@ copy's testbench, model, cases and bench runs with those of the release 1.2
 copy and stops on any difference but the core period (`make
 grade-copy-bad` plants a testbench hunk in the grade patch).
 `make release-hash-2_0` compares the database with
-`signoff/release_2_0.sha256`. Two builds from the placed database, one in
-the copy and one in a second folder, gave the same final database, and a
-clean clone gave the same placed database as the copy. The notes of the
+`signoff/release_2_0.sha256`. A clean clone of `efab4be` built the 2.0
+database from synthesis to its committed hash, as did a second folder from
+the placed database. The notes of the
 grade are `grade/2_0/notes.rst`.
 
 ## Targets and results, release 2.0
@@ -127,7 +131,7 @@ same database.
 | Electrical | kit limits | slew, capacitance and fanout pass at every corner | sign-off |
 | Static IR drop | 3% per rail | 0.127% (1.53 mV) at the workload | sign-off `ir` |
 | Power | reported | 44.61 mW on the workload at 122.88 MHz, typical corner | sign-off `power` |
-| DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, antenna 1 of 1 | sign-off |
+| DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, antenna 1 of 1; the kit's antenna deck in its stricter form marks one net at 200.9 against 200 | sign-off; `antenna-strict` |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS cleavers_cs_2_0: 32 passed` with the release bars, record 16 of 16 | sign-off |
 
 ## Targets and results, release 1.2
@@ -253,7 +257,19 @@ Release 2.0:
 - The clean-checkout `make signoff` of all four releases, `make handoff` and
   `signoff run signoff/cleavers_cs_2_0.toml --release` from a clean
   checkout of the release commit are not yet recorded. The sign-off figures
-  above are from the project's checkout.
+  above are from the project's checkout. The clean run of `efab4be` failed
+  `antenna-strict` on release 2.0 and ended its last three sign-off runs
+  when the disk filled (`runs/13_release_2_0.rst`).
+- `antenna-strict` fails on release 2.0: 30 markers on one net, the
+  candidate memory's read data bit 22 (`mem_rdata[22]`), at a ratio of
+  200.9 against 200 on Metal3 and above. Its only load, the capture
+  register, stands 8 um from the memory pin. The router's antenna check and
+  sign-off's `antenna` pass it, as they count the memory's output
+  diffusion, which the deck cannot see in a black box. A trial that put a
+  diode on each of the 470 memory output nets in the ECO stage left the
+  marker as it was (the diode on this net stood 7 um from the register), so
+  the diodes were taken out again; the connection that the deck judges was
+  not traced.
 - The clock tree matches release 1.2's mean insertion from a longer common
   trunk, but its skew grew from 0.776 to 0.865 ns at slow: the branches
   beyond the trunk did not get shorter in spread. The ECO stage adds trunk
