@@ -90,9 +90,9 @@ The memory clocks ``A_CLK`` lead the mean register arrival by 0.76 to
 ================================ ====================== ======================
 Figure                           Release 1.2 (8.68 ns)  Release 2.0 (8.138 ns)
 ================================ ====================== ======================
-Setup slack, slow, functional    +0.332 ns              +0.145 ns
+Setup slack, slow, functional    +0.332 ns              +0.152 ns
 Hold slack, fast                 +0.017 ns              +0.031 ns
-Power on the workload, typical   40.15 mW               44.61 mW
+Power on the workload, typical   40.15 mW               44.60 mW
 Static IR drop                   0.066%                 0.127%
 Cells as synthesized             39,912                 40,060
 Placed cells (spares included)   50,803                 49,795

@@ -133,10 +133,10 @@ The disk filled with earlier work folders of the project's own runs, which
 were then removed. ``make handoff`` and the ``--release`` run in that clone
 did not run for the same reason.
 
-The strict deck sees no diffusion inside the memory, which is a black box
-there, and the router's antenna check, which counts the memory's output
-diffusion, passed the net. Its only load, the capture register, stands
-8 um from the memory pin.
+The check places each marker by the cell whose gates it marks and listed
+that register's memory input, so the marked net was first taken for the
+memory's read data bit 22. The trace below found that the marked gates are
+the register's reset pin.
 
 Memory output diodes, a trial
 -----------------------------
@@ -149,12 +149,61 @@ marked the same net at the same ratio, 200.9::
   antenna_strict: worst  1 Ant.b_Metal3 ratio 200.9 at (1825.015, 775.680) um, 6 gates, memory A_DOUT: u_confirm/word[22]$_DFF_PN0_
   antenna_strict: FAIL 30 markers on 1 net in Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
 
-The deck takes a net as protected where a diode of more than 0.16 um2 joins
-it at or below the layer judged. The diode on ``mem_rdata[22]`` stood 7 um
-from the register, and its connection to the register's branch of the net,
-which may run through the memory pin that the deck sees only as a black box,
-was not traced. The diodes were taken out again, and the release keeps the
-database of ``efab4be``.
+The diode on ``mem_rdata[22]`` joined that net at Metal3, below the layer
+judged, and could not move the marker, which is on another net of the same
+register (next section). The diodes were taken out again.
+
+The marked net, traced
+----------------------
+
+The net was traced in the GDS of the trial database with KLayout's netlist
+extractor (the deck's layers, connected from contact to Metal4) from one
+marked gate, and in the DEF and the router's verbose antenna report:
+
+- The six marked gates (0.328 um2) are the ``RESET_B`` input of
+  ``u_confirm/word[22]$_DFF_PN0_``, on ``net15168``, the reset net of six
+  window registers and this one, driven by ``place15168`` (``sg13g2_buf_1``
+  at 1496.6, 963.9 um).
+- The branch to this register runs down on Metal4 at x = 1523.04 um, then
+  302 um east on Metal3 (60.6 um2) and 19 um down on Metal2 to the pin. The
+  driver joins the branch only on Metal4, so up to Metal3 the branch holds
+  no diffusion.
+- The deck's ratios at Metal3: Metal1 3.53 (the cell's own Metal1), Metal2
+  12.59, Metal3 184.80, cumulative 200.92 against 200.
+- The router's check (``check_antennas -verbose``) gives the same Metal2 and
+  Metal3 ratios but no Metal1 inside the cell: 197.40, which passes.
+
+So the router's check reads a ratio up to the cell's own Metal1 lower than
+the kit's deck. In the library that Metal1 is at most 5.3 times the gate
+area on an input pin (``sg13g2_sdfbbp_1`` ``SET_B``, from the LEF pin
+shapes), 2.7% of the limit.
+
+Antenna margin in the ECO stage
+-------------------------------
+
+The release's ECO stage now puts a diode beside every pin that breaks the
+antenna rule or comes within 10% of a limit in the router's verbose report
+(``grade/2_0/files/flow/cleavers_cs/eco.tcl``, ``antenna_pins``), and
+repeats the round until no pin is within the margin. It stops on any line
+of the report that it cannot parse. The margin covers the cell's Metal1
+almost four times over. On the trial database the router's report had 14
+pins within 10% of a limit and none over it.
+
+ECO stage of the release, from the same routed database (the log's lines)::
+
+  eco: 42 pins break the antenna rule after routing
+  eco: 55 pins within 10% of an antenna limit after routing
+  eco: 55 antenna diodes (eco_diode)
+  eco: 160 nets rerouted, 0 of them without a wire
+  eco: 0 pins within 10% of an antenna limit after round 1
+  eco: 0 nets break the antenna rule after the last round
+  eco: 0 pins within 10% of an antenna limit after the last round
+
+The ECO stage and the final stage took 8.8 minutes. The final database is
+``80ca9b9e...``. ``antenna-strict`` on its GDS, 4 threads, 9.4 minutes::
+
+  antenna_strict: total                   0
+  antenna_strict: PASS no antenna markers
 
 What was not run
 ----------------

@@ -131,7 +131,8 @@ VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 METAL_TAGS = ["m1", "m2", "m3", "m4", "m5", "tm1", "tm2"]
 VIA_TAGS = ["v1", "v2", "v3", "v4", "tv1", "tv2"]
 MEMORY = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-PRIORITY = ["memory A_DOUT", "memory input", "elsewhere"]
+# A marker is placed by its cell, not by the pin whose gates it marks
+PRIORITY = ["cell with a memory A_DOUT input", "cell with a memory input", "memory input", "elsewhere"]
 
 
 def fail(message):
@@ -407,9 +408,9 @@ def describe(point):
     for pin, net in sorted(inputs.items()):
         pins = memory_pins.get(net, [])
         if any("/A_DOUT" in entry for entry in pins):
-            kind = "memory A_DOUT"
+            kind = "cell with a memory A_DOUT input"
         elif pins and kind == "elsewhere":
-            kind = "memory input"
+            kind = "cell with a memory input"
         text.append(f"{pin}={plain(net)}" + (f" ({plain(', '.join(pins))})" if pins else ""))
     return kind, f"{plain(name)} ({master}) " + " ".join(text)
 

@@ -239,6 +239,7 @@ proc end_edit {touched {free {}}} {
 load_stage $flow(build)/5_2_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $flow(route_bottom)-$flow(route_top) -clock $flow(clock_bottom)-$flow(route_top)
+check_antennas -verbose -report_file $eco_dir/5_2_route_antennas_all.rpt
 begin_edit
 set delays {sg13g2_dlygate4sd1_1 0.12 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd3_1 0.3}
 set touched {}
@@ -390,27 +391,54 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "eco: [llength $free] cells sized up for setup"
 
-# Put a diode beside each gate that breaks the antenna rule in a report
-proc add_diodes {report_file prefix} {
-  set block [ord::get_db_block]
-  set violations {}
+# Pins of an antenna report that come near a limit
+# The router's check leaves out the Metal1 inside each cell, which the kit's
+# deck counts. On one release 2.0 pass that put a reset pin at 197.4 against
+# 200 here and at 200.9 in the strict deck (3.5 of it the cell's own Metal1;
+# the largest input pin's Metal1 in the library is 5.3 times its gate area).
+# A diode therefore goes on every pin within the margin of a limit, not only
+# on those that break it. Each line of the report must be of a known form.
+set antenna_margin 0.1
+proc antenna_pins {report_file margin} {
+  set pins {}
+  set ratio ""
   set report [open $report_file]
   while {[gets $report line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
-    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
-    if {[string match *VIOLATED* $line]} { dict set violations $pin_name $net_name }
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Net: (\S+)$} $line -> net_name]} continue
+    if {[regexp {^\s+Pin:\s+(\S+) \(\S+\)$} $line -> pin_name]} continue
+    if {[regexp {^\s+Layer: (\S+)$} $line -> layer]} continue
+    if {[regexp {^\s+(?:Partial|Cumulative) area ratio:\s+([0-9.]+)$} $line -> ratio]} continue
+    if {[regexp {^\s+Required ratio:\s+([0-9.]+) \((?:Gate|Side|Cumulative|Cumulative side) area\) ?(\(VIOLATED\))?$} $line -> required violated]} {
+      if {$ratio eq ""} { close $report; flow_fail "antenna report $report_file: a required ratio with no ratio before it" }
+      if {$violated ne "" || ($required > 0 && $ratio > (1 - $margin) * $required)} {
+        dict set pins $pin_name $net_name
+      }
+      set ratio ""
+      continue
+    }
+    close $report
+    flow_fail "antenna report $report_file: unparsed line '$line'"
   }
   close $report
+  return $pins
+}
+
+# Put a diode beside each pin of a list, on the pin's net
+proc add_diodes {pins prefix} {
+  set block [ord::get_db_block]
   set nets {}
   set count 0
-  dict for {pin_name net_name} $violations {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $net_name]] }
-    if {$net eq "NULL"} { flow_fail "antenna report names net $net_name, which the database lacks" }
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  dict for {pin_name net_name} $pins {
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
     if {$inst eq "NULL"} { flow_fail "antenna report names pin $pin_name, whose cell the database lacks" }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} { flow_fail "antenna report names pin $pin_name, which its cell lacks" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { flow_fail "antenna report names pin $pin_name, which no net reaches" }
     set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ${prefix}_$count]
     [$diode findITerm A] connect $net
     lassign [$inst getLocation] x y
@@ -424,20 +452,29 @@ proc add_diodes {report_file prefix} {
 }
 
 # Mend hold and antennas, then antennas again for what the new routes leave
-lappend touched {*}[add_diodes $flow(reports)/5_2_route_antennas.rpt eco_diode]
+set pins [antenna_pins $flow(reports)/5_2_route_antennas.rpt $antenna_margin]
+puts "eco: [dict size $pins] pins break the antenna rule after routing"
+set near [antenna_pins $eco_dir/5_2_route_antennas_all.rpt $antenna_margin]
+puts "eco: [dict size $near] pins within [expr {round($antenna_margin * 100)}]% of an antenna limit after routing"
+lappend touched {*}[add_diodes [dict merge $pins $near] eco_diode]
 set unique {}
 foreach net $touched { if {$net ni $unique} { lappend unique $net } }
 end_edit $unique $free
 for {set round 2} {$round <= 3} {incr round} {
-  set left [check_antennas -report_file $flow(reports)/5_3_eco_antennas.rpt]
-  puts "eco: $left nets break the antenna rule after round [expr {$round - 1}]"
-  if {!$left} break
+  check_antennas -verbose -report_file $flow(reports)/5_3_eco_antennas_all.rpt
+  set near [antenna_pins $flow(reports)/5_3_eco_antennas_all.rpt $antenna_margin]
+  puts "eco: [dict size $near] pins within [expr {round($antenna_margin * 100)}]% of an antenna limit after round [expr {$round - 1}]"
+  if {![dict size $near]} break
   begin_edit
-  end_edit [add_diodes $flow(reports)/5_3_eco_antennas.rpt eco_diode_$round]
+  end_edit [add_diodes $near eco_diode_$round]
 }
 
 set left [check_antennas -report_file $flow(reports)/5_3_eco_antennas.rpt]
 puts "eco: $left nets break the antenna rule after the last round"
+check_antennas -verbose -report_file $flow(reports)/5_3_eco_antennas_all.rpt
+set near [antenna_pins $flow(reports)/5_3_eco_antennas_all.rpt $antenna_margin]
+puts "eco: [dict size $near] pins within [expr {round($antenna_margin * 100)}]% of an antenna limit after the last round"
+file delete $flow(reports)/5_3_eco_antennas_all.rpt
 
 check_routed_nets
 check_supplies

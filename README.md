@@ -12,7 +12,7 @@ sky130 build of the same RTL is the synthesized reference.
 
 ![Routed layout of release 2.0](runs/layout_final.png)
 
-**Release 2.0 is commit `efab4be`.** It is the 122.88 MHz speed grade of
+**Release 2.0 is the database `80ca9b9e...` of `signoff/release_2_0.sha256`.** It is the 122.88 MHz speed grade of
 release 1.2: the same function at interface revision 3, with `core_clk` at
 8.138 ns, and a drop-in for release 1.2, whose outline, ports, pin shapes,
 pin order and TopMetal1 straps it keeps. Everything inside the outline is
@@ -21,17 +21,17 @@ built again from synthesis in a copy of the tree (`make grade-2_0`, folder
 lanes share, so a sample still takes 44 cycles. The clock tree keeps release
 1.2's mean register insertion within 0.03 ns at every corner, from a trunk
 of three buffers beside the clock port, the last of them set by the ECO
-stage on extracted parasitics. In the project's checkout, `signoff run
-signoff/cleavers_cs_2_0.toml --release` on the release database (SHA-256
-`25d73bf7...`) ended `SIGNOFF PASS cleavers_cs_2_0: 32 passed; not
-applicable: rebuilt, levels`. A clean checkout of `efab4be` rebuilt all four
-release databases to their committed SHA-256 values (release 2.0 from
-synthesis), passed `SIGNOFF PASS cleavers_cs` and the own checks of releases
-1.0 to 1.2, and passed every own check of release 2.0 but the stricter
-antenna deck, which marks one memory read data net at a ratio of 200.9
-against 200; its last three sign-off runs ended when the disk filled. That
-miss and the clean-checkout `make signoff`, `make handoff` and `--release`
-runs are the open items of this release. The records are
+stage on extracted parasitics. The ECO stage puts a diode on every pin that
+comes within 10% of an antenna limit in the router's check, which leaves out
+the cells' own Metal1: the earlier database `25d73bf7...` (commit
+`efab4be`) had one reset pin at 197.4 there and at 200.9 against 200 in the
+kit's antenna deck in its stricter form. In the project's checkout,
+`signoff run signoff/cleavers_cs_2_0.toml --record` on the release database
+(SHA-256 `80ca9b9e...`) ended `SIGNOFF PASS cleavers_cs_2_0: 31 passed; not
+applicable: rebuilt, levels, record`, and `antenna-strict` found 0 markers
+on its GDS. The clean-checkout `make signoff` of all four releases, `make
+handoff` and `--release` on this database are the open items of this
+release. The records are
 `runs/11_release_2_0_placement.rst`, `runs/12_release_2_0_clock.rst` and
 `runs/13_release_2_0.rst`. The picture above is the release 2.0 database
 (`make picture-final`), with the memories in grey and the spare clusters
@@ -103,23 +103,25 @@ copy's testbench, model, cases and bench runs with those of the release 1.2
 copy and stops on any difference but the core period (`make
 grade-copy-bad` plants a testbench hunk in the grade patch).
 `make release-hash-2_0` compares the database with
-`signoff/release_2_0.sha256`. A clean clone of `efab4be` built the 2.0
-database from synthesis to its committed hash, as did a second folder from
-the placed database. The notes of the
+`signoff/release_2_0.sha256`. A clean clone of `efab4be` built that
+commit's 2.0 database (`25d73bf7...`) from synthesis to its committed hash,
+as did a second folder from the placed database; the release database
+`80ca9b9e...` was built from that routed database with the ECO stage's
+antenna margin. The notes of the
 grade are `grade/2_0/notes.rst`.
 
 ## Targets and results, release 2.0
 
 Figures are from the run named (see `runs/`). "Sign-off" is `signoff run
-signoff/cleavers_cs_2_0.toml --release` in the project's checkout on the
-release database `25d73bf7...` (`runs/13_release_2_0.rst`). "Clock report"
+signoff/cleavers_cs_2_0.toml --record` in the project's checkout on the
+release database `80ca9b9e...` (`runs/13_release_2_0.rst`). "Clock report"
 is `make clock-report` and `make clock-compare` in the grade's copy on the
 same database.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 122.88 MHz (8.138 ns), setup uncertainty 0.26 ns, hold 0.05 ns | setup +0.145 ns (slow corner, `func`), hold +0.031 ns (fast corner) after the delay-cell round | sign-off |
-| Hold at fast | at least +20 ps after a delay-cell round | +31 ps in both modes (49 delay cells) | sign-off |
+| Core clock | 122.88 MHz (8.138 ns), setup uncertainty 0.26 ns, hold 0.05 ns | setup +0.152 ns (slow corner, `func`), hold +0.031 ns (fast corner) after the delay-cell round | sign-off |
+| Hold at fast | at least +20 ps after a delay-cell round | +31 ps (49 delay cells) | sign-off |
 | Clock insertion | mean register insertion within 0.1 ns of release 1.2's at slow, typical and fast | `core_clk` 2.952, 1.871 and 1.279 ns against 2.977, 1.874 and 1.272 ns (-0.025, -0.003, +0.007); `sample_clk` within 0.009 ns | clock report |
 | Drop-in | ports, pin shapes, pin order and outline of release 1.2 | `frozen` 4 of 4 against the release 1.2 database; the outline figures read back equal | sign-off; `outline-check` |
 | Throughput | 48 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles` goal) | sign-off |
@@ -130,9 +132,9 @@ same database.
 | Spare cells | clusters of 12 on a grid about 200 um apart, near 2% of the cell area | 76 clusters, 195 x 200 um grid, 2.01%, none in a scan chain | `grade/2_0/spare_cells.rst` |
 | Electrical | kit limits | slew, capacitance and fanout pass at every corner | sign-off |
 | Static IR drop | 3% per rail | 0.127% (1.53 mV) at the workload | sign-off `ir` |
-| Power | reported | 44.61 mW on the workload at 122.88 MHz, typical corner | sign-off `power` |
-| DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, antenna 1 of 1; the kit's antenna deck in its stricter form marks one net at 200.9 against 200 | sign-off; `antenna-strict` |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS cleavers_cs_2_0: 32 passed` with the release bars, record 16 of 16 | sign-off |
+| Power | reported | 44.60 mW on the workload at 122.88 MHz, typical corner | sign-off `power` |
+| DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, antenna 1 of 1; 0 markers from the kit's antenna deck in its stricter form (55 ECO diodes, 13 of them on pins within 10% of a limit) | sign-off; `antenna-strict` |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS cleavers_cs_2_0: 31 passed` (`--record`) | sign-off |
 
 ## Targets and results, release 1.2
 
@@ -260,16 +262,12 @@ Release 2.0:
   above are from the project's checkout. The clean run of `efab4be` failed
   `antenna-strict` on release 2.0 and ended its last three sign-off runs
   when the disk filled (`runs/13_release_2_0.rst`).
-- `antenna-strict` fails on release 2.0: 30 markers on one net, the
-  candidate memory's read data bit 22 (`mem_rdata[22]`), at a ratio of
-  200.9 against 200 on Metal3 and above. Its only load, the capture
-  register, stands 8 um from the memory pin. The router's antenna check and
-  sign-off's `antenna` pass it, as they count the memory's output
-  diffusion, which the deck cannot see in a black box. A trial that put a
-  diode on each of the 470 memory output nets in the ECO stage left the
-  marker as it was (the diode on this net stood 7 um from the register), so
-  the diodes were taken out again; the connection that the deck judges was
-  not traced.
+- The ECO stage's antenna margin (10% below each limit of the router's
+  check) is set from one traced net and the library's largest input-pin
+  Metal1 (5.3 times the gate area). The router's check still leaves out the
+  cells' own Metal1, so a pin that the deck reads more than 10% above the
+  router lies outside what the margin covers; `antenna-strict` on the GDS
+  is the check of it.
 - The clock tree matches release 1.2's mean insertion from a longer common
   trunk, but its skew grew from 0.776 to 0.865 ns at slow: the branches
   beyond the trunk did not get shorter in spread. The ECO stage adds trunk
