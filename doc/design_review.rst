@@ -453,8 +453,8 @@ The tests for R28 to R34 ran on release 2.0 (``runs/11_release_2_0_placement.rst
 final database's die and 99 signal pins equal to the committed figures and
 failed on a moved pin, and ``lef-compare`` found the hand-off LEF's pins,
 order and outline equal to release 1.2's and failed on each of its eleven
-plants. R29: ``clock-compare`` gave ``core_clk`` means of 2.952, 1.871 and
-1.279 ns against 2.977, 1.874 and 1.272 ns and ``sample_clk`` within
+plants. R29: ``clock-compare`` gave ``core_clk`` means of 2.951, 1.871 and
+1.278 ns against 2.977, 1.874 and 1.272 ns and ``sample_clk`` within
 0.009 ns, and failed on a tree 0.15 ns late; the first 2.0 pass had failed it
 at +0.143 ns. R30: ``grade-copy-bad`` stopped the copy on a grade patch with
 one testbench hunk, while ``signoff lock`` passed on the tree. R31: the scan

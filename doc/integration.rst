@@ -76,9 +76,9 @@ final database.
 ============== ================= ============ ============ ============ ============
 Clock          Corner            1.2 mean     2.0 mean     1.2 skew     2.0 skew
 ============== ================= ============ ============ ============ ============
-``core_clk``   slow_1p08V_125C   2.977 ns     2.952 ns     0.776 ns     0.865 ns
+``core_clk``   slow_1p08V_125C   2.977 ns     2.951 ns     0.776 ns     0.866 ns
 ``core_clk``   typ_1p20V_25C     1.874 ns     1.871 ns     0.461 ns     0.565 ns
-``core_clk``   fast_1p32V_m40C   1.272 ns     1.279 ns     0.304 ns     0.423 ns
+``core_clk``   fast_1p32V_m40C   1.272 ns     1.278 ns     0.304 ns     0.423 ns
 ``sample_clk`` slow_1p08V_125C   0.511 ns     0.502 ns     0.012 ns     0.018 ns
 ``sample_clk`` typ_1p20V_25C     0.318 ns     0.317 ns     0.010 ns     0.018 ns
 ``sample_clk`` fast_1p32V_m40C   0.210 ns     0.214 ns     0.009 ns     0.018 ns

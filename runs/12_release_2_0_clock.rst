@@ -106,3 +106,20 @@ The clock stage's estimate was not calibrated further, since the ECO stage
 sets the trunk on extracted parasitics. The ECO stage adds trunk buffers and
 never removes one, so a tree that comes out late, as in the first pass,
 would still fail. The skew was not worked on.
+
+The release database with the ECO stage's antenna margin
+--------------------------------------------------------
+
+The release database ``80ca9b9e...`` is built from the same routed database
+as ``efab4be``'s, with 13 more antenna diodes in the ECO stage
+(``runs/13_release_2_0.rst``). ``make checks-2_0`` in the project's checkout
+on it gave::
+
+  clock_compare: core_clk at slow_1p08V_125C: mean 2.951 ns against 2.977 ns, difference -0.026 ns, skew 0.866 ns against 0.776 ns, pass
+  clock_compare: core_clk at typ_1p20V_25C: mean 1.871 ns against 1.874 ns, difference -0.003 ns, skew 0.566 ns against 0.461 ns, pass
+  clock_compare: core_clk at fast_1p32V_m40C: mean 1.278 ns against 1.272 ns, difference +0.006 ns, skew 0.423 ns against 0.304 ns, pass
+  clock_compare: sample_clk at slow_1p08V_125C: mean 0.502 ns against 0.511 ns, difference -0.009 ns, skew 0.018 ns against 0.012 ns, pass
+  clock_trunk: slow_1p08V_125C: core_clk rise edge: trunk ends at wire19154/X (sg13g2_buf_16) after 4 cells, arrival 0.477 ns, 6384 registers beyond it by 2.475 ns mean and 2.965 ns max
+
+The memory clocks lead the mean register arrival by 0.76 to 0.84 ns at slow,
+as before.

@@ -122,7 +122,7 @@ same database.
 |---|---|---|---|
 | Core clock | 122.88 MHz (8.138 ns), setup uncertainty 0.26 ns, hold 0.05 ns | setup +0.152 ns (slow corner, `func`), hold +0.031 ns (fast corner) after the delay-cell round | sign-off |
 | Hold at fast | at least +20 ps after a delay-cell round | +31 ps (49 delay cells) | sign-off |
-| Clock insertion | mean register insertion within 0.1 ns of release 1.2's at slow, typical and fast | `core_clk` 2.952, 1.871 and 1.279 ns against 2.977, 1.874 and 1.272 ns (-0.025, -0.003, +0.007); `sample_clk` within 0.009 ns | clock report |
+| Clock insertion | mean register insertion within 0.1 ns of release 1.2's at slow, typical and fast | `core_clk` 2.951, 1.871 and 1.278 ns against 2.977, 1.874 and 1.272 ns (-0.026, -0.003, +0.006); `sample_clk` within 0.009 ns | clock report |
 | Drop-in | ports, pin shapes, pin order and outline of release 1.2 | `frozen` 4 of 4 against the release 1.2 database; the outline figures read back equal | sign-off; `outline-check` |
 | Throughput | 48 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles` goal) | sign-off |
 | Outline | bounding box at most 4,310,000 um2 | 2,364.48 x 1,821.96 um (4.308 mm2), that of release 1.2; 0.5220 utilization over the L at the floorplan | sign-off |
@@ -269,7 +269,7 @@ Release 2.0:
   router lies outside what the margin covers; `antenna-strict` on the GDS
   is the check of it.
 - The clock tree matches release 1.2's mean insertion from a longer common
-  trunk, but its skew grew from 0.776 to 0.865 ns at slow: the branches
+  trunk, but its skew grew from 0.776 to 0.866 ns at slow: the branches
   beyond the trunk did not get shorter in spread. The ECO stage adds trunk
   buffers in steps of about 0.11 ns at slow, so the mean can land up to
   0.055 ns off release 1.2's; it adds buffers and never removes one.
