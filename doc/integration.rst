@@ -95,7 +95,7 @@ Hold slack, fast                 +0.017 ns              +0.031 ns
 Power on the workload, typical   40.15 mW               44.60 mW
 Static IR drop                   0.066%                 0.127%
 Cells as synthesized             39,912                 40,060
-Placed cells (spares included)   50,803                 49,795
+Placed cells (spares included)   50,803                 49,808
 ================================ ====================== ======================
 
 The release 2.0 figures come from the sign-off run on the 2.0 database, and

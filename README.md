@@ -128,7 +128,7 @@ same database.
 | Outline | bounding box at most 4,310,000 um2 | 2,364.48 x 1,821.96 um (4.308 mm2), that of release 1.2; 0.5220 utilization over the L at the floorplan | sign-off |
 | Bench | the locked testbench, model and cases | bench 16 of 16, with the workload and most runs at 8.138 ns and the three crossing runs at 8.2 ns; coverage, mutants and the gate-level runs pass | sign-off |
 | Faults | the release 1.2 faults and the 2.0 change | 14 of 14 caught, three of them in the registered segment selection (one only by `unit-backlog`) | sign-off |
-| Size | about 33,000 cells (planning estimate) | 40,060 cells as synthesized; 49,795 placed cells, 912 of them spares | sign-off |
+| Size | about 33,000 cells (planning estimate) | 40,060 cells as synthesized; 49,808 placed cells, 912 of them spares | sign-off |
 | Spare cells | clusters of 12 on a grid about 200 um apart, near 2% of the cell area | 76 clusters, 195 x 200 um grid, 2.01%, none in a scan chain | `grade/2_0/spare_cells.rst` |
 | Electrical | kit limits | slew, capacitance and fanout pass at every corner | sign-off |
 | Static IR drop | 3% per rail | 0.127% (1.53 mV) at the workload | sign-off `ir` |
@@ -273,7 +273,7 @@ Release 2.0:
   beyond the trunk did not get shorter in spread. The ECO stage adds trunk
   buffers in steps of about 0.11 ns at slow, so the mean can land up to
   0.055 ns off release 1.2's; it adds buffers and never removes one.
-- Setup slack at slow is +0.145 ns, against +0.332 ns for release 1.2 at its
+- Setup slack at slow is +0.152 ns, against +0.332 ns for release 1.2 at its
   slower clock. The worst endpoints are confirmation's segment registers
   and the report link's outputs. The ECO stage sized one weak driver on
   them (a `sg13g2_buf_1` that slewed 0.74 ns) and checks no other setup
