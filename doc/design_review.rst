@@ -458,9 +458,9 @@ plants. R29: ``clock-compare`` gave ``core_clk`` means of 2.951, 1.871 and
 0.009 ns, and failed on a tree 0.15 ns late; the first 2.0 pass had failed it
 at +0.143 ns. R30: ``grade-copy-bad`` stopped the copy on a grade patch with
 one testbench hunk, while ``signoff lock`` passed on the tree. R31: the scan
-shift run passed through all eight chains on the first 2.0 pass's final
-netlist, which has the release's placement and chains, the floorplan and scan
-check found
+shift run passed through all eight chains on the release database's final
+netlist (``checks-2_0`` in ``make signoff`` on a clean checkout of
+``73cde69``), the floorplan and scan check found
 6,466 scan flip-flops in the chains and none of the 152 spare ones, and the
 place log names the 152 unclocked spare flip-flops. R32: ``make landing``
 passed on a clean clone in 9.7 minutes, ``grade-sdc-bad`` stopped the 2.0
@@ -472,4 +472,7 @@ the lanes' group registers went from +0.004 ns to +2.680 ns at slow against
 unit-backlog`` passed and failed on both planted faults of the segment
 selection. R34: the bench passed 16 of 16 items with the three crossing runs
 at 8.2 ns, where ``make crossing-phases`` derives 2,050 crossing phases
-against one at 8.138 ns.
+against one at 8.138 ns. In ``make signoff`` on a clean checkout of the
+release commit ``73cde69``, the 2.0 database was rebuilt from synthesis to its
+committed hash, ``cleavers_cs_2_0`` ended in SIGNOFF PASS, and
+``checks-2_0`` and ``reference-2_0`` passed with every plant caught.

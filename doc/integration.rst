@@ -67,6 +67,12 @@ Spare cells                     A new field of 76 clusters of 12 cells, none
                                 in use, on the release 2.0 spare cell page
 =============================== ===============================================
 
+``make handoff`` wrote these views from the release 2.0 database
+(``80ca9b9e...``) in a clean checkout of commit ``73cde69`` and read all
+47 of them back (the release 2.0 run record); the LEF's pins, pin order,
+outline and obstructions equal release 1.2's (``make lef-compare`` in the
+same checkout).
+
 Your link registers are balanced to the block's mean register insertion
 delay, so release 2.0 keeps release 1.2's within 0.1 ns at each corner. The
 tree takes its delay from a longer common trunk beside the clock port. The

@@ -43,9 +43,9 @@ record of ``65c6154a...``                       against 13,194
 The first ``--release`` run on ``80ca9b9e...`` compared its figures with the
 record of ``65c6154a...``. The release database has one more timed endpoint
 and two more excepted endpoints (41,040 and 13,196 against 41,039 and
-13,194), and the record item allows 0.02 on that count; the cause of the
-difference was not traced. The ``--record`` run
-then wrote this database's figures to ``runs/signoff.csv``.
+13,194), and the record item allows 0.02 on that count. The ``--record``
+run then wrote this database's figures to ``runs/signoff.csv``. The
+difference is traced in "Timed endpoints of the two databases" below.
 
 The ``--record`` run judged ``65c6154a...``, built from the flow files of
 ``efab4be`` but with the ECO stage's list of touched nets sorted by the
@@ -232,9 +232,107 @@ The ECO stage and the final stage took 8.8 minutes. The final database is
   antenna_strict: total                   0
   antenna_strict: PASS no antenna markers
 
+Timed endpoints of the two databases
+------------------------------------
+
+``signoff run signoff/cleavers_cs_2_0.toml --only timing`` ran on both
+databases, each in a scratch checkout of ``73cde69``: on ``25d73bf7...``,
+rebuilt there from the clean run's routed 2.0 database with the ECO stage
+of ``efab4be`` (same SHA-256 as committed at ``efab4be``), and on
+``80ca9b9e...`` from the clean run below. The figures were those of the
+records (41,039 and 13,194 timed and excepted endpoints against 41,040 and
+13,196). The sets of endpoints in the ``slack`` rows of each mode's and
+corner's ``sta.tsv`` were compared, by a short script in the scratch folder
+that the project does not keep. They differ in one pin only:
+
+======= ============================ ========= ========= =====================
+Mode    Corners                      Check     Endpoints Only in ``80ca9b9e``
+======= ============================ ========= ========= =====================
+shift   fast, typical, slow (each)   setup     14,011 /  ``eco_diode_47/A``
+                                               14,012
+func    fast, typical, slow          every     equal     none
+shift   fast, typical, slow          the rest  equal     none
+======= ============================ ========= ========= =====================
+
+``eco_diode_47`` is the antenna diode that the ECO stage put on
+``net15168``, the reset net traced above. Both modes carry
+``set_max_delay -from {core_rst_n sample_rst_n}`` with no ``-to``; the
+timer then takes a pin that such a path reaches and that drives nothing as
+an endpoint, as the row above shows, and in the shift mode the reset reaches the diode
+from ``core_rst_n`` (slack 36.2 to 38.5 ns). So the one new timed endpoint
+is the diode's pin. That the two new excepted endpoints are this pin under
+its two exceptions from ``core_rst_n`` (the maximum delay and the hold false
+path) is inferred from the same constraints; the count's make-up was not
+read from sign-off's report.
+
+Clean checkout of ``73cde69``
+-----------------------------
+
+The release commit ``73cde69`` was cloned into an empty folder with an
+empty build folder, and the runs below were made there with an empty
+``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``
+set. ``make handoff`` and the ``--release`` run were started while ``make
+signoff`` was running release 1.2's sign-off, since neither reads what it
+writes; ``make signoff`` had already rebuilt and checked the 2.0 database.
+
+============================================ ===================================================== ===========
+Command                                      Result                                                Time
+============================================ ===================================================== ===========
+``make signoff``                             every step passed (below), exit 0                     296 min
+``make handoff``                             ``handoff-readback: 47 passed, 0 failed``             14 min
+``make handoff-readback-bad``                every read-back failed on its planted view (7 plants) 8.8 min
+The ``--release`` run (below)                SIGNOFF PASS cleavers_cs_2_0, 31 passed; not          31 min
+                                             applicable: lock, rebuilt, levels; record 16 of 16,
+                                             faults 14 of 14, frozen 4 of 4, goals 2 of 2
+============================================ ===================================================== ===========
+
+The ``--release`` run is ``signoff run signoff/cleavers_cs_2_0.toml --release
+--out build/signoff_release``. The steps of ``make signoff``:
+
+========================== ===================================================================
+Step                       Result
+========================== ===================================================================
+Release hashes             1.0 ``bd0b2719...``, 1.1 ``7f6b3ec5...``, 1.2 ``fee6eb8f...`` and
+                           2.0 ``80ca9b9e...``, each equal to its committed SHA-256; the 2.0
+                           database was built there from synthesis
+``sign-1_0``               ``SIGNOFF PASS cleavers_cs: 28 passed``
+``sign-1_1``               ``SIGNOFF PASS cleavers_cs_1_1: 30 passed``
+``sign-1_2``               ``SIGNOFF PASS cleavers_cs_1_2: 30 passed``
+``sign-2_0``               ``SIGNOFF PASS cleavers_cs_2_0: 30 passed``; figures equal the
+                           project checkout's ``--record`` run
+``checks-1_0``,            passed, every plant caught
+``checks-1_1``,
+``checks-1_2``
+``checks-2_0``             passed, every plant caught; ``antenna-strict`` 0 markers on the
+                           release database and 12 on its plant; scan shift through 8 chains;
+                           four-state run 14,845 cycles; LEF pins, pin order, outline and
+                           obstructions equal release 1.2's
+``reference-2_0``          passed: ``grade/2_0/clock_1_2.txt`` is the clock report of the
+                           release 1.2 database
+``runs/signoff.csv``       written by the four ``--record`` runs, byte-identical to the
+                           committed file
+========================== ===================================================================
+
+``make signoff`` ran from 17:49 to 22:45. Its four sign-off runs follow each
+other, since each writes its figures into ``runs/signoff.csv``, and took 54
+to 63 minutes each (release 1.0's from about 18:58); the own checks ran
+beside the first two, and ``make handoff`` and the ``--release`` run beside
+release 1.2's. That is well over the three and a half hours planned for the
+whole run.
+
+The result lines of the five sign-off runs are in
+``runs/13_release_2_0_clean.txt``, written by ``scripts/signoff_excerpt.sh``
+from their logs.
+
+The ``--release`` run's figures equal those of the ``--record`` run in the
+project's checkout (setup +0.1521 ns at slow, hold +0.0308 ns at fast,
+power 44.602 mW, 41,040 timed and 13,196 excepted endpoints).
+
 What was not run
 ----------------
 
-A clean-checkout ``make signoff`` of all four releases that ends, with
-``make handoff`` and the ``--release`` run in the same checkout, is not yet
-run. ``make handoff`` of release 2.0 was not run anywhere.
+``make picture-final`` was not run in the clean checkout. The committed
+picture ``runs/layout_final.png`` was drawn from ``80ca9b9e...`` with the
+two commands of that target (``scripts/layout_dump.tcl`` and
+``scripts/layout_picture.py``) in a scratch copy of the grade's folder; the
+picture committed before it was of ``25d73bf7...``.

@@ -58,6 +58,7 @@ Same                         global rte 0.000    0.00     -0.145 / -0.128 52    
 Same                         route      0.000    0.00     -0.144 / -0.128          0 (router)                   release 2.0 clock
 Sign-off on ``65c6154a``     final      +0.145            +0.031 (fast)            0 (deck)   859,258 um2 cells release 2.0
 Sign-off on ``80ca9b9e``     final      +0.152            +0.031 (fast)            0 (deck)   859,329 um2 cells release 2.0
+2.0 clean run, ``73cde69``   final      +0.152            +0.031 (fast)            0 (deck)   859,329 um2 cells release 2.0
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
 Release 2.0 kept the first pass's placed database, which a clean clone

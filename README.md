@@ -12,7 +12,7 @@ sky130 build of the same RTL is the synthesized reference.
 
 ![Routed layout of release 2.0](runs/layout_final.png)
 
-**Release 2.0 is the database `80ca9b9e...` of `signoff/release_2_0.sha256`.** It is the 122.88 MHz speed grade of
+**Release 2.0 is commit `73cde69`, final database `80ca9b9e...` (`signoff/release_2_0.sha256`).** It is the 122.88 MHz speed grade of
 release 1.2: the same function at interface revision 3, with `core_clk` at
 8.138 ns, and a drop-in for release 1.2, whose outline, ports, pin shapes,
 pin order and TopMetal1 straps it keeps. Everything inside the outline is
@@ -25,13 +25,15 @@ stage on extracted parasitics. The ECO stage puts a diode on every pin that
 comes within 10% of an antenna limit in the router's check, which leaves out
 the cells' own Metal1: the earlier database `25d73bf7...` (commit
 `efab4be`) had one reset pin at 197.4 there and at 200.9 against 200 in the
-kit's antenna deck in its stricter form. In the project's checkout,
-`signoff run signoff/cleavers_cs_2_0.toml --record` on the release database
-(SHA-256 `80ca9b9e...`) ended `SIGNOFF PASS cleavers_cs_2_0: 31 passed; not
-applicable: rebuilt, levels, record`, and `antenna-strict` found 0 markers
-on its GDS. The clean-checkout `make signoff` of all four releases, `make
-handoff` and `--release` on this database are the open items of this
-release. The records are
+kit's antenna deck in its stricter form. On a clean checkout of `73cde69`
+with an empty build folder and an empty `HOME`, `make signoff` rebuilt all
+four releases to their committed SHA-256, ended `SIGNOFF PASS` for
+`cleavers_cs`, `cleavers_cs_1_1`, `cleavers_cs_1_2` and `cleavers_cs_2_0`,
+and passed every release's own checks with their plants (`antenna-strict` 0
+markers on release 2.0); `make handoff` read back all 47 views, and
+`signoff run signoff/cleavers_cs_2_0.toml --release` ended `SIGNOFF PASS
+cleavers_cs_2_0: 31 passed; not applicable: lock, rebuilt, levels` with the
+record 16 of 16. The records are
 `runs/11_release_2_0_placement.rst`, `runs/12_release_2_0_clock.rst` and
 `runs/13_release_2_0.rst`. The picture above is the release 2.0 database
 (`make picture-final`), with the memories in grey and the spare clusters
@@ -103,18 +105,18 @@ copy's testbench, model, cases and bench runs with those of the release 1.2
 copy and stops on any difference but the core period (`make
 grade-copy-bad` plants a testbench hunk in the grade patch).
 `make release-hash-2_0` compares the database with
-`signoff/release_2_0.sha256`. A clean clone of `efab4be` built that
-commit's 2.0 database (`25d73bf7...`) from synthesis to its committed hash,
-as did a second folder from the placed database; the release database
-`80ca9b9e...` was built from that routed database with the ECO stage's
-antenna margin. The notes of the
+`signoff/release_2_0.sha256`. A clean clone of `73cde69` built the release
+database `80ca9b9e...` from synthesis to its committed hash in `make
+signoff`; earlier, a clean clone of `efab4be` and a second folder from the
+placed database both built that commit's database `25d73bf7...`. The notes of the
 grade are `grade/2_0/notes.rst`.
 
 ## Targets and results, release 2.0
 
 Figures are from the run named (see `runs/`). "Sign-off" is `signoff run
 signoff/cleavers_cs_2_0.toml --record` in the project's checkout on the
-release database `80ca9b9e...` (`runs/13_release_2_0.rst`). "Clock report"
+release database `80ca9b9e...` (`runs/13_release_2_0.rst`); the `--release`
+run in the clean checkout of `73cde69` gave the same figures. "Clock report"
 is `make clock-report` and `make clock-compare` in the grade's copy on the
 same database.
 
@@ -256,12 +258,11 @@ only in part, and what the runs left.
 
 Release 2.0:
 
-- The clean-checkout `make signoff` of all four releases, `make handoff` and
-  `signoff run signoff/cleavers_cs_2_0.toml --release` from a clean
-  checkout of the release commit are not yet recorded. The sign-off figures
-  above are from the project's checkout. The clean run of `efab4be` failed
-  `antenna-strict` on release 2.0 and ended its last three sign-off runs
-  when the disk filled (`runs/13_release_2_0.rst`).
+- `make signoff` of all four releases took 296 minutes in the clean
+  checkout of `73cde69`, against the three and a half hours planned. Its
+  four sign-off runs follow one another, since each writes its figures into
+  `runs/signoff.csv`, and take 54 to 63 minutes each
+  (`runs/13_release_2_0.rst`).
 - The ECO stage's antenna margin (10% below each limit of the router's
   check) is set from one traced net and the library's largest input-pin
   Metal1 (5.3 times the gate area). The router's check still leaves out the
