@@ -398,6 +398,35 @@ of release 2.0, the 122.88 MHz speed grade.
      - The 2.0 bench with those runs at 8.2 ns, and ``make
        crossing-phases``, which derives from the testbench's clocks the
        crossing phases that each period reaches over a run's samples.
+   * - R35
+     - high
+     - A core reset is asserted asynchronously. Where a register with an
+       asynchronous clear drives a memory macro input, a reset that falls
+       just after a memory clock edge changes the address, data, mask or
+       enables inside the macro's hold time (up to about 1.05 ns at slow),
+       and the macro can write a mixed word or overwrite a bin that no
+       update touched. A zero-delay testbench cannot show this.
+     - Every macro input comes from registers that a core reset clears at a
+       ``core_clk`` edge, from a reset retimed in ``bin_update``,
+       ``cand_capture`` and ``confirm``. In ``bin_update`` every register
+       that sets up the next bank access is cleared the same way, and the
+       candidate memory's write passes a port register.
+     - ``make macro-inputs``, which traces every macro input of the
+       synthesized and the final netlist back to registers and fails on one
+       with a clear or preset that is not tied off, with
+       ``macro-inputs-bad``.
+   * - R36
+     - medium
+     - A hold delay cell takes its delay from the endpoint's setup slack at
+       the slow corner, where the cell is also slower than the figure used to
+       choose it. A guard that reads the setup slack of the session in which
+       the hold miss was found judges a fast-corner miss against fast-corner
+       setup and never acts.
+     - The ECO stage times every hold miss for setup at the slow corner in
+       both modes, and leaves a miss where that slack less the cell's
+       slow-corner delay from the kit's table would fall under 50 ps.
+     - The ECO log, which gives the slow-corner setup slack and delay for
+       every delay cell placed or left out, and sign-off setup at slow.
 
 Of the covering tests and runs, these have passed: the bench runs for R1, R3,
 R4, R13, R14, R15 and R16, the workload figure and the bench at three, four

@@ -35,6 +35,7 @@ include scripts/handoff.mk
 include scripts/lef_compare.mk
 include scripts/unit.mk
 include scripts/unit_backlog.mk
+include scripts/macro_inputs.mk
 SPARE_PAGE := grade/2_0/spare_cells.rst
 include scripts/spare.mk
 
@@ -131,6 +132,7 @@ RELEASE_CHECKS := check-floorplan check-floorplan-bad outline-check outline-chec
   spare-page-check spare-page-check-bad own-checks own-checks-bad antenna-strict antenna-strict-bad \
   clock-report clock-report-bad clock-compare clock-compare-bad clock-trunk-bad lef-compare lef-compare-bad \
   lef-reference-check lef-reference-check-bad unit-checks \
-  port-compare port-compare-bad port-compare-bad-clear port-compare-bad-margin remap-check remap-check-bad
+  port-compare port-compare-bad port-compare-bad-clear port-compare-bad-margin remap-check remap-check-bad \
+  macro-inputs macro-inputs-bad
 release-checks:
 	$(MAKE) -j1 -f grade/2_0/grade.mk -k $(RELEASE_CHECKS)

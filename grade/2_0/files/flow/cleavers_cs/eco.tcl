@@ -47,8 +47,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 
 # Time one mode at one corner, as sign-off does, and list the hold misses
 # Several corners in one session mix their clock latencies, so each pair has
-# a session of its own. Each line gives an endpoint, its hold miss and its
-# setup slack there.
+# a session of its own. Each line gives an endpoint and its hold miss.
 if {[info exists ::env(ECO_TIME)]} {
   lassign $::env(ECO_TIME) mode corner
   lassign [dict get $corners $corner] cell_corner macro_corner
@@ -71,7 +70,7 @@ if {[info exists ::env(ECO_TIME)]} {
     set name [lindex $line 0]
     set slack [lindex $line 4]
     if {$slack >= $hold_target} continue
-    puts $handle [list $name [expr {$hold_target - $slack}] [get_property [get_pins $name] slack_max]]
+    puts $handle [list $name [expr {$hold_target - $slack}]]
   }
   close $report
   close $handle
@@ -115,6 +114,35 @@ if {[info exists ::env(ECO_TIME)]} {
   exit 0
 }
 
+# Give the slow-corner setup slack and slew of every hold miss
+# Hold misses come from the fast corner, while a delay cell takes its delay
+# from the setup slack at the slow corner, so each listed endpoint is timed
+# here in one mode at slow whatever corner its miss is at.
+if {[info exists ::env(ECO_SETUP)]} {
+  set mode $::env(ECO_SETUP)
+  set corner slow_1p08V_125C
+  lassign [dict get $corners $corner] cell_corner macro_corner
+  read_lef $flow(kit)/sg13g2_tech.lef
+  read_lef $flow(kit)/sg13g2_stdcell.lef
+  read_lef $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  read_liberty $flow(kit)/sg13g2_stdcell_$cell_corner.lib
+  read_liberty $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist_$macro_corner.lib
+  read_db $flow(build)/5_2_route.odb
+  read_spef $eco_dir/5_2_route_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc [dict get $modes $mode]
+  set names [open $eco_dir/hold_misses.txt]
+  set handle [open $eco_dir/${mode}_setup.txt w]
+  while {[gets $names name] >= 0} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { flow_fail "hold miss $name is not a pin in the $mode session" }
+    puts $handle [list $name [get_property $pin slack_max] [get_property $pin slew_max]]
+  }
+  close $names
+  close $handle
+  exit 0
+}
+
 # List the nets whose extracted parasitics leave a pin unreached
 # The detailed router can finish with no violation and still leave a pin of a
 # net unconnected, which only the extraction shows (a spare input on its tie
@@ -145,7 +173,9 @@ if {[info exists ::env(ECO_OPENS)]} {
     flow_fail "cannot read the parasitic annotation report of $parasitics"
   }
   set nets {}
+  set loads {}
   foreach line [split $listed \n] {
+    if {[regexp {^  (\S+)$} $line -> load]} { lappend loads $load }
     if {![regexp {^ (\S+)$} $line -> driver]} continue
     set pin [get_pins -quiet $driver]
     if {$pin eq ""} { flow_fail "cannot find the driver $driver of the annotation report" }
@@ -155,6 +185,9 @@ if {[info exists ::env(ECO_OPENS)]} {
   if {[llength $nets] != $partial} { flow_fail "the annotation report lists [llength $nets] of $partial partially annotated drivers" }
   set handle [open $listing w]
   foreach name $nets { puts $handle $name }
+  close $handle
+  set handle [open [file rootname $listing].pins w]
+  foreach name $loads { puts $handle $name }
   close $handle
   exit 0
 }
@@ -171,7 +204,7 @@ foreach mode [dict keys $modes] {
 }
 exec sh -c "[join $jobs \n]\nwait"
 
-# Keep each endpoint's worst hold miss and least setup slack
+# Keep each endpoint's worst hold miss
 set misses {}
 foreach mode [dict keys $modes] {
   foreach corner [dict keys $corners] {
@@ -180,16 +213,72 @@ foreach mode [dict keys $modes] {
     set handle [open $file]
     puts "eco: [gets $handle]"
     while {[gets $handle line] >= 0} {
-      lassign $line name miss setup
-      if {[dict exists $misses $name]} {
-        lassign [dict get $misses $name] worst_miss least_setup
-        set miss [expr {max($miss, $worst_miss)}]
-        set setup [expr {min($setup, $least_setup)}]
-      }
-      dict set misses $name [list $miss $setup]
+      lassign $line name miss
+      if {[dict exists $misses $name]} { set miss [expr {max($miss, [dict get $misses $name])}] }
+      dict set misses $name $miss
     }
     close $handle
   }
+}
+
+# Time the misses for setup at slow in both modes
+set handle [open $eco_dir/hold_misses.txt w]
+foreach name [dict keys $misses] { puts $handle $name }
+close $handle
+set jobs [lmap mode [dict keys $modes] { format "env 'ECO_SETUP=%s' openroad -no_init -exit %s > %s 2>&1 &" \
+  $mode [info script] $eco_dir/${mode}_setup.log }]
+exec sh -c "[join $jobs \n]\nwait"
+
+# Keep each miss's least setup slack at slow and the slew there
+set setups {}
+foreach mode [dict keys $modes] {
+  set file $eco_dir/${mode}_setup.txt
+  if {![file exists $file]} { flow_fail "no setup timing from $mode at slow, see $eco_dir/${mode}_setup.log" }
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign $line name setup slew
+    if {[dict exists $setups $name]} {
+      lassign [dict get $setups $name] least_setup worst_slew
+      set setup [expr {min($setup, $least_setup)}]
+      set slew [expr {max($slew, $worst_slew)}]
+    }
+    dict set setups $name [list $setup $slew]
+  }
+  close $handle
+}
+dict for {name miss} $misses {
+  if {![dict exists $setups $name]} { flow_fail "no setup slack at slow for the hold miss $name" }
+}
+
+# Read a delay cell's slow-corner delay from the kit's table
+# The delay is the larger of rise and fall at the given input slew and the
+# table's second load, 23.4 fF, which is more than the one pin and short wire
+# that the cell drives beside its endpoint.
+set slow_liberty [open $flow(kit)/sg13g2_stdcell_slow_1p08V_125C.lib]
+set slow_text [read $slow_liberty]
+close $slow_liberty
+proc slow_delay {cell slew} {
+  global slow_text
+  set start [string first "cell ($cell)" $slow_text]
+  if {$start < 0} { flow_fail "no $cell in the slow-corner library" }
+  set end [string first "\n  cell (" $slow_text [expr {$start + 1}]]
+  if {$end < 0} { set end [string length $slow_text] }
+  set body [string range $slow_text $start $end]
+  set delay 0.0
+  foreach table {cell_rise cell_fall} {
+    set pattern "$table \\(\\S+\\) .\\s*index_1 \\(\"(\[^\"\]+)\"\\);\\s*index_2 \\(\"(\[^\"\]+)\"\\);\\s*values \\((\[^)\]+)\\);"
+    if {![regexp $pattern $body -> slews loads values]} { flow_fail "no $table table for $cell in the slow-corner library" }
+    set slews [split [string map {" " ""} $slews] ,]
+    set rows [regexp -all -inline {"[^"]+"} $values]
+    set column [lmap row $rows { lindex [split [string map {\" "" " " ""} $row] ,] 1 }]
+    set index 0
+    while {$index < [llength $slews] - 2 && $slew > [lindex $slews [expr {$index + 1}]]} { incr index }
+    lassign [lrange $slews $index [expr {$index + 1}]] slew_0 slew_1
+    lassign [lrange $column $index [expr {$index + 1}]] delay_0 delay_1
+    set fraction [expr {min(1.0, max(0.0, ($slew - $slew_0) / ($slew_1 - $slew_0)))}]
+    set delay [expr {max($delay, $delay_0 + $fraction * ($delay_1 - $delay_0))}]
+  }
+  return $delay
 }
 
 # Open the global router's window before any cell or net is made
@@ -234,8 +323,10 @@ proc end_edit {touched {free {}}} {
 }
 
 # Put the smallest delay cell that covers each miss with 30 ps to spare
-# between the endpoint and its net, beside the endpoint. A miss stays if the
-# endpoint's setup slack cannot take four times that delay.
+# between the endpoint and its net, beside the endpoint. The delays listed
+# are the cells' fast-corner ones. A miss stays if the endpoint's setup slack
+# at slow, less the cell's slow-corner delay, would fall under the setup
+# target.
 load_stage $flow(build)/5_2_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $flow(route_bottom)-$flow(route_top) -clock $flow(clock_bottom)-$flow(route_top)
@@ -244,8 +335,8 @@ begin_edit
 set delays {sg13g2_dlygate4sd1_1 0.12 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd3_1 0.3}
 set touched {}
 set index 0
-dict for {name entry} $misses {
-  lassign $entry miss setup
+dict for {name miss} $misses {
+  lassign [dict get $setups $name] setup slew
   set cell ""
   foreach {master delay} $delays {
     if {$delay >= $miss + 0.03} {
@@ -253,8 +344,10 @@ dict for {name entry} $misses {
       break
     }
   }
-  if {$cell eq "" || $setup < 4 * $delay} {
-    puts "eco: leave $name, hold miss [format %.3f $miss] ns, setup slack [format %.3f $setup] ns"
+  set slow [expr {$cell eq "" ? 0.0 : [slow_delay $cell $slew]}]
+  if {$cell eq "" || $setup - $slow < $setup_target} {
+    puts "eco: leave $name, hold miss [format %.3f $miss] ns, setup slack at slow [format %.3f $setup] ns,\
+      delay there [format %.3f $slow] ns"
     continue
   }
   set iterm [sta::sta_to_db_pin [get_pins $name]]
@@ -269,7 +362,8 @@ dict for {name entry} $misses {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend touched $net $delayed
-  puts "eco: $cell before $name, hold miss [format %.3f $miss] ns"
+  puts "eco: $cell before $name, hold miss [format %.3f $miss] ns, setup slack at slow [format %.3f $setup] ns,\
+    delay there [format %.3f $slow] ns"
   incr index
 }
 puts "eco: $index delay cells"
@@ -486,5 +580,68 @@ exec env "ECO_OPENS=$flow(build)/5_3_eco.odb extract $eco_dir/opens_5_3_eco.txt"
 set handle [open $eco_dir/opens_5_3_eco.txt]
 set opens [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
 close $handle
+
+# Move each spare cell whose input stays open, then route its net again
+# The router can leave a spare inverter's input where extraction does not
+# join it to the tie net, also after a reroute in place. An unused spare may
+# move, so it goes to the nearest free sites of its row and the router finds
+# another access.
+if {[llength $opens]} {
+  puts "eco: [llength $opens] nets still open after the reroute: [join $opens {, }]"
+  set handle [open $eco_dir/opens_5_3_eco.pins]
+  set loads [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
+  close $handle
+  if {![llength $loads]} { flow_fail "the annotation report names no open pin of [join $opens {, }]" }
+  begin_edit
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [$site getWidth]
+  foreach load $loads {
+    set name [string range $load 0 [expr {[string last / $load] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match spare_* $name]} { flow_fail "open pin $load is not on a spare cell" }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set taken {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst} continue
+      set area [$other getBBox]
+      if {[$area yMax] <= $y0 || [$area yMin] >= $y1} continue
+      lappend taken [list [expr {[$area xMin] - $step}] [expr {[$area xMax] + $step}]]
+    }
+    set rows [lmap row [$block getRows] {
+      set area [$row getBBox]
+      expr {[$area yMin] == $y0 ? [list [$area xMin] [$area xMax]] : [continue]}
+    }]
+    set width [expr {$x1 - $x0}]
+    set moved ""
+    for {set sites 2} {$sites <= 200 && $moved eq ""} {incr sites} {
+      foreach x [list [expr {$x0 - $sites * $step}] [expr {$x0 + $sites * $step}]] {
+        set inside [llength [lmap span $rows { expr {[lindex $span 0] <= $x && [lindex $span 1] >= $x + $width ? 1 : [continue]} }]]
+        set blocked [llength [lmap span $taken { expr {[lindex $span 0] < $x + $width && [lindex $span 1] > $x ? 1 : [continue]} }]]
+        if {$inside && !$blocked} { set moved $x; break }
+      }
+    }
+    if {$moved eq ""} { flow_fail "no free sites for $name within 200 sites of its place" }
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$origin_x + $moved - $x0}] $origin_y
+    $inst setPlacementStatus LOCKED
+    puts "eco: $name moved [format %.2f [expr {($moved - $x0) / 1000.0}]] um along its row for its open pin $load"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $opens} { lappend opens [$net getName] }
+    }
+  }
+  end_edit [lmap name $opens { $block findNet $name }]
+  set left [check_antennas -report_file $flow(reports)/5_3_eco_antennas.rpt]
+  if {$left} { flow_fail "$left nets break the antenna rule after the spare reroute" }
+  check_routed_nets
+  save_stage 5_3_eco
+  exec env "ECO_OPENS=$flow(build)/5_3_eco.odb extract $eco_dir/opens_5_3_eco.txt" \
+    openroad -no_init -exit [info script] > $eco_dir/opens_5_3_eco.log 2>@ stderr
+  set handle [open $eco_dir/opens_5_3_eco.txt]
+  set opens [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
+  close $handle
+}
 if {[llength $opens]} { flow_fail "[llength $opens] nets still open after the ECO: [join $opens {, }]" }
 puts "eco: the extraction of 5_3_eco reaches every pin of every net"
