@@ -47,7 +47,7 @@ proc keep_synchronizers_whole {order} {
   return [list $ordered $firsts]
 }
 
-# Split an order into chains of near-equal length, never ending one on a synchronizer's first stage
+# Split an order into chains of near-equal length, never ending one on a flop of the avoid list
 proc split_chains {order firsts count} {
   set length [expr {int(ceil([llength $order] / double($count)))}]
   set chains {}
@@ -118,7 +118,17 @@ proc stitch_scan_chains {count report} {
   set band [expr {10 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
   lassign [keep_synchronizers_whole [serpentine $core_flops $band]] core_order core_firsts
   lassign [keep_synchronizers_whole [serpentine $sample_flops $band]] sample_order sample_firsts
-  set chains [split_chains $core_order $core_firsts [expr {$count - 1}]]
+
+  # Keep memory read registers off the chain ends
+  # Such a register loads the macro's output on every edge, which is unknown
+  # until the first read, so at a chain end it would leave scan_out unknown
+  # after reset.
+  set memory_fed {}
+  foreach inst $core_order {
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} { lappend memory_fed [$inst getName] }
+  }
+  set chains [split_chains $core_order [concat $core_firsts $memory_fed] [expr {$count - 1}]]
   lappend chains $sample_order
 
   set handle [open $report w]
@@ -127,6 +137,9 @@ proc stitch_scan_chains {count report} {
     set clock [expr {$index == $count - 1 ? "sample_clk" : "core_clk"}]
     if {[[lindex $chain end] getName] in [concat $core_firsts $sample_firsts]} {
       flow_fail "chain $index ends on a synchronizer's first stage"
+    }
+    if {[[lindex $chain end] getName] in $memory_fed} {
+      flow_fail "chain $index ends on a register that a memory output drives"
     }
     wire_chain $index $chain $enable_net
     puts $handle "chain $index $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
