@@ -505,3 +505,15 @@ against one at 8.138 ns. In ``make signoff`` on a clean checkout of the
 release commit ``73cde69``, the 2.0 database was rebuilt from synthesis to its
 committed hash, ``cleavers_cs_2_0`` ended in SIGNOFF PASS, and
 ``checks-2_0`` and ``reference-2_0`` passed with every plant caught.
+
+The tests for R35 and R36 ran on the second release 2.0 layout
+(``runs/14_release_2_0_reset.rst``). R35: ``macro-inputs`` failed on the
+synthesized netlist of the previous RTL with 1,092 faulty start points over
+all eight macros, and on the final netlists of releases 1.0 and 1.2 the same
+way, passed on the synthesized and the final netlist of the release
+database, and ``macro-inputs-bad`` failed on the planted clear alone. R36:
+the ECO log gives the slow-corner setup slack (6.89 to 7.21 ns) and delay
+(0.33 to 0.40 ns) of each of the 7 delay cells of the release layout, and in
+a scratch run with the hold target at 0.10 ns and the setup target at 6.9 ns
+the stage left out all 60 cells that it placed with the setup target at
+50 ps. Sign-off setup at slow on the release database is +0.267 ns.

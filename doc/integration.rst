@@ -65,6 +65,12 @@ LEF abstract                    Rewritten from the 2.0 database, with the same
 ID register                     Version field ``0x03``, as in release 1.2
 Spare cells                     A new field of 76 clusters of 12 cells, none
                                 in use, on the release 2.0 spare cell page
+Core reset during a write       Every memory input is cleared at a
+                                ``core_clk`` edge, so the write that a reset
+                                meets is made or not made, and no other word
+                                changes. In release 1.2 a reset within about
+                                1 ns after a memory clock edge can corrupt a
+                                bin
 =============================== ===============================================
 
 ``make handoff`` wrote these views from the release 2.0 database
@@ -564,7 +570,12 @@ it is in reset.
 The 100 ns cover two ``sample_clk`` periods and more than eleven ``core_clk``
 periods, so each synchronizer sees the reset. Only ``core_rst_n`` clears
 core flip-flops asynchronously, so a sample reset cannot upset core logic that
-is not in reset. The interface page, section "Resets", gives the first access
+is not in reset. In release 2.0 the registers that drive the memories, and
+those that set up their next access, are cleared one ``core_clk`` edge after
+the core reset, so that a reset never changes a memory input between clock
+edges. Releases 1.0 to 1.2 clear them at once, and a core reset that falls
+within about 1 ns after a memory clock edge during a write can change a word
+that no write was meant to change. The interface page, section "Resets", gives the first access
 after each reset. With ``test_mode`` high the raw resets bypass the
 synchronizers, so the tester controls them directly.
 

@@ -59,6 +59,16 @@ Same                         route      0.000    0.00     -0.144 / -0.128       
 Sign-off on ``65c6154a``     final      +0.145            +0.031 (fast)            0 (deck)   859,258 um2 cells release 2.0
 Sign-off on ``80ca9b9e``     final      +0.152            +0.031 (fast)            0 (deck)   859,329 um2 cells release 2.0
 2.0 clean run, ``73cde69``   final      +0.152            +0.031 (fast)            0 (deck)   859,329 um2 cells release 2.0
+2.0 reset, ``b8e20da``       placement  -0.099   -0.12    not repaired                        52.5% of the L    release 2.0 reset
+Same                         clock tree 0.000    0.00     +0.266 / +0.093                                       release 2.0 reset
+Same                         global rte -0.135   -0.13    +0.166 / -0.051 n. p.                                 release 2.0 reset
+Same                         route      -0.135   -0.13    +0.167 / -0.051          0 (router)                   release 2.0 reset
+Sign-off on ``1d78872c``     final      +0.277            +0.030 (fast)            0 (deck)   871,530 um2 cells release 2.0 reset
+Release 2.0, ``eebf913``     placement  -0.099   -0.12    not repaired                        52.5% of the L    release 2.0 reset
+Same                         clock tree 0.000    0.00     +0.226 / +0.099                                       release 2.0 reset
+Same                         global rte 0.000    0.00     +0.096 / -0.071 n. p.                                 release 2.0 reset
+Same                         route      0.000    0.00     +0.098 / -0.071          0 (router)                   release 2.0 reset
+Sign-off on ``f7d68961``     final      +0.267            +0.038 (fast)            0 (deck)   873,913 um2 cells release 2.0 reset
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
 Release 2.0 kept the first pass's placed database, which a clean clone

@@ -12,32 +12,34 @@ sky130 build of the same RTL is the synthesized reference.
 
 ![Routed layout of release 2.0](runs/layout_final.png)
 
-**Release 2.0 is commit `73cde69`, final database `80ca9b9e...` (`signoff/release_2_0.sha256`).** It is the 122.88 MHz speed grade of
+**Release 2.0 is open. Its candidate is commit `63d9180`, final database `f7d68961...` (`signoff/release_2_0.sha256`).** It is the 122.88 MHz speed grade of
 release 1.2: the same function at interface revision 3, with `core_clk` at
 8.138 ns, and a drop-in for release 1.2, whose outline, ports, pin shapes,
 pin order and TopMetal1 straps it keeps. Everything inside the outline is
 built again from synthesis in a copy of the tree (`make grade-2_0`, folder
 `grade/2_0`). The RTL registers the segment selection that all correlator
-lanes share, so a sample still takes 44 cycles. The clock tree keeps release
-1.2's mean register insertion within 0.03 ns at every corner, from a trunk
-of three buffers beside the clock port, the last of them set by the ECO
-stage on extracted parasitics. The ECO stage puts a diode on every pin that
-comes within 10% of an antenna limit in the router's check, which leaves out
-the cells' own Metal1: the earlier database `25d73bf7...` (commit
-`efab4be`) had one reset pin at 197.4 there and at 200.9 against 200 in the
-kit's antenna deck in its stricter form. On a clean checkout of `73cde69`
-with an empty build folder and an empty `HOME`, `make signoff` rebuilt all
-four releases to their committed SHA-256, ended `SIGNOFF PASS` for
-`cleavers_cs`, `cleavers_cs_1_1`, `cleavers_cs_1_2` and `cleavers_cs_2_0`,
-and passed every release's own checks with their plants (`antenna-strict` 0
-markers on release 2.0); `make handoff` read back all 47 views, and
-`signoff run signoff/cleavers_cs_2_0.toml --release` ended `SIGNOFF PASS
-cleavers_cs_2_0: 31 passed; not applicable: lock, rebuilt, levels` with the
-record 16 of 16. The records are
-`runs/11_release_2_0_placement.rst`, `runs/12_release_2_0_clock.rst` and
-`runs/13_release_2_0.rst`. The picture above is the release 2.0 database
-(`make picture-final`), with the memories in grey and the spare clusters
-framed.
+lanes share, so a sample still takes 44 cycles. Every memory macro input
+comes from registers that a core reset clears at a `core_clk` edge, so a
+reset during a write never changes a word that no write was meant to change
+(`macro-inputs`, `runs/14_release_2_0_reset.rst`). A trunk of buffers
+beside the clock port, the last of them set by the ECO stage on extracted
+parasitics, brings the clock tree's mean register insertion toward release
+1.2's. The ECO stage guards each hold delay cell with the
+endpoint's setup slack and the cell's delay at the slow corner, puts a diode
+on every pin that comes within 10% of an antenna limit in the router's
+check, and moves a spare cell whose input the router leaves open. In a clean clone with an empty build folder and an empty
+`HOME`, the candidate was built from synthesis to its committed hash,
+`signoff run signoff/cleavers_cs_2_0.toml --record` ended `SIGNOFF PASS
+cleavers_cs_2_0: 30 passed`, and every own check of the release passed with
+its plants but one: `clock-compare` fails, because `core_clk`'s mean
+register insertion at slow is 2.797 ns against release 1.2's 2.977 ns
+(-0.180 ns, bound 0.1 ns). The candidate is therefore not released.
+The records are `runs/11_release_2_0_placement.rst`,
+`runs/12_release_2_0_clock.rst`, `runs/13_release_2_0.rst` and
+`runs/14_release_2_0_reset.rst`. The picture above is the release 2.0
+database (`make picture-final`), with the memories in grey and the spare
+clusters framed. The previous release 2.0 database `80ca9b9e...` (commit
+`73cde69`) is replaced.
 
 **Release 1.2 is commit `87f609a`.** It carries interface revision 3, in
 which a WRITE_REG to MARGIN is taken at any time, a search running or not,
@@ -98,45 +100,47 @@ the sign-off command and the release's own checks on each.
 
 `make grade-2_0` copies the tree into `build/grade_2_0/src` with
 `scripts/grade_copy.sh`, applies the patches listed in `grade/2_0/series`
-(the function patches of releases 1.1 and 1.2, then the grade's RTL patch),
+(the function patches of releases 1.1 and 1.2, then the grade's RTL, reset
+and interface patches),
 lays the whole files of `grade/2_0/files` over the copy, and runs the whole
 flow there from synthesis on 8 threads. The copy step first compares the
 copy's testbench, model, cases and bench runs with those of the release 1.2
 copy and stops on any difference but the core period (`make
 grade-copy-bad` plants a testbench hunk in the grade patch).
 `make release-hash-2_0` compares the database with
-`signoff/release_2_0.sha256`. A clean clone of `73cde69` built the release
-database `80ca9b9e...` from synthesis to its committed hash in `make
-signoff`; earlier, a clean clone of `efab4be` and a second folder from the
-placed database both built that commit's database `25d73bf7...`. The notes of the
+`signoff/release_2_0.sha256`. A clean clone with an empty build folder and
+an empty `HOME` built the release database `f7d68961...` from synthesis to
+its committed hash at `eebf913`, whose build inputs are those of `63d9180`
+(`runs/14_release_2_0_reset.rst`). `make sign-2_0` runs the sign-off runs
+of releases 1.0 to 1.2 first, because make also builds the order-only
+prerequisite `sign-1_2` and the chain behind it. The notes of the
 grade are `grade/2_0/notes.rst`.
 
 ## Targets and results, release 2.0
 
 Figures are from the run named (see `runs/`). "Sign-off" is `signoff run
 signoff/cleavers_cs_2_0.toml --record` in the project's checkout on the
-release database `80ca9b9e...` (`runs/13_release_2_0.rst`); the `--release`
-run in the clean checkout of `73cde69` gave the same figures. "Clock report"
-is `make clock-report` and `make clock-compare` in the grade's copy on the
-same database.
+candidate database `f7d68961...`, run in the clean clone of `63d9180`
+(`runs/14_release_2_0_reset.rst`). "Clock report" is `make clock-report` and
+`make clock-compare` in the grade's copy of that clone on the same database.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 122.88 MHz (8.138 ns), setup uncertainty 0.26 ns, hold 0.05 ns | setup +0.152 ns (slow corner, `func`), hold +0.031 ns (fast corner) after the delay-cell round | sign-off |
-| Hold at fast | at least +20 ps after a delay-cell round | +31 ps (49 delay cells) | sign-off |
-| Clock insertion | mean register insertion within 0.1 ns of release 1.2's at slow, typical and fast | `core_clk` 2.951, 1.871 and 1.278 ns against 2.977, 1.874 and 1.272 ns (-0.026, -0.003, +0.006); `sample_clk` within 0.009 ns | clock report |
+| Core clock | 122.88 MHz (8.138 ns), setup uncertainty 0.26 ns, hold 0.05 ns | setup +0.267 ns (slow corner, `func`), hold +0.038 ns (fast corner) after the delay-cell round | sign-off |
+| Hold at fast | at least +20 ps after a delay-cell round | +38 ps (7 delay cells) | sign-off |
+| Clock insertion | mean register insertion within 0.1 ns of release 1.2's at slow, typical and fast | fails at slow: `core_clk` 2.797, 1.779 and 1.217 ns against 2.977, 1.874 and 1.272 ns (-0.180, -0.095, -0.055); `sample_clk` passes | clock report |
 | Drop-in | ports, pin shapes, pin order and outline of release 1.2 | `frozen` 4 of 4 against the release 1.2 database; the outline figures read back equal | sign-off; `outline-check` |
 | Throughput | 48 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles` goal) | sign-off |
-| Outline | bounding box at most 4,310,000 um2 | 2,364.48 x 1,821.96 um (4.308 mm2), that of release 1.2; 0.5220 utilization over the L at the floorplan | sign-off |
+| Outline | bounding box at most 4,310,000 um2 | 2,364.48 x 1,821.96 um (4.308 mm2), that of release 1.2; 0.5250 utilization over the L at placement | sign-off |
 | Bench | the locked testbench, model and cases | bench 16 of 16, with the workload and most runs at 8.138 ns and the three crossing runs at 8.2 ns; coverage, mutants and the gate-level runs pass | sign-off |
 | Faults | the release 1.2 faults and the 2.0 change | 14 of 14 caught, three of them in the registered segment selection (one only by `unit-backlog`) | sign-off |
-| Size | about 33,000 cells (planning estimate) | 40,060 cells as synthesized; 49,808 placed cells, 912 of them spares | sign-off |
+| Size | about 33,000 cells (planning estimate) | 40,895 cells as synthesized; 51,077 placed cells, 912 of them spares | sign-off |
 | Spare cells | clusters of 12 on a grid about 200 um apart, near 2% of the cell area | 76 clusters, 195 x 200 um grid, 2.01%, none in a scan chain | `grade/2_0/spare_cells.rst` |
 | Electrical | kit limits | slew, capacitance and fanout pass at every corner | sign-off |
-| Static IR drop | 3% per rail | 0.127% (1.53 mV) at the workload | sign-off `ir` |
-| Power | reported | 44.60 mW on the workload at 122.88 MHz, typical corner | sign-off `power` |
-| DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, antenna 1 of 1; 0 markers from the kit's antenna deck in its stricter form (55 ECO diodes, 13 of them on pins within 10% of a limit) | sign-off; `antenna-strict` |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS cleavers_cs_2_0: 31 passed` (`--record`) | sign-off |
+| Static IR drop | 3% per rail | 0.105% (1.26 mV) at the workload | sign-off `ir` |
+| Power | reported | 45.46 mW on the workload at 122.88 MHz, typical corner | sign-off `power` |
+| DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, antenna 1 of 1; 0 markers from the kit's antenna deck in its stricter form (88 ECO diodes) | sign-off; `antenna-strict` |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS cleavers_cs_2_0: 30 passed` (`--record`); the own check `clock-compare` fails | sign-off |
 
 ## Targets and results, release 1.2
 
@@ -258,11 +262,22 @@ only in part, and what the runs left.
 
 Release 2.0:
 
-- `make signoff` of all four releases took 296 minutes in the clean
-  checkout of `73cde69`, against the three and a half hours planned. Its
-  four sign-off runs follow one another, since each writes its figures into
-  `runs/signoff.csv`, and take 54 to 63 minutes each
-  (`runs/13_release_2_0.rst`).
+- `make signoff` was not run whole on `63d9180`. The clean clone built all
+  four databases and ran the release 2.0 sign-off, the 2.0 own checks and
+  `reference-2_0`, but not the sign-off runs of releases 1.0 to 1.2, whose
+  inputs did not change; the last whole run is that of `73cde69` (296
+  minutes, against the three and a half hours planned, because its four
+  sign-off runs follow one another).
+- A core reset meets the memories through one retiming flip-flop in each of
+  `bin_update`, `cand_capture` and `confirm`, whose input changes
+  asynchronously and has the rest of a cycle to settle. The bank bus and
+  every register that sets up its next access are cleared together, but the
+  candidate memory's port register takes the window word at the first edge
+  after the reset, while the window slots are being cleared asynchronously,
+  so the capture write issued at that edge can carry a mixed word into the
+  capture in progress. No search reads that word before its own capture
+  writes it again. The mend is judged by structure (`macro-inputs`), since
+  the zero-delay testbench cannot show a reset inside the hold time.
 - The ECO stage's antenna margin (10% below each limit of the router's
   check) is set from one traced net and the library's largest input-pin
   Metal1 (5.3 times the gate area). The router's check still leaves out the
@@ -270,15 +285,16 @@ Release 2.0:
   router lies outside what the margin covers; `antenna-strict` on the GDS
   is the check of it.
 - The clock tree matches release 1.2's mean insertion from a longer common
-  trunk, but its skew grew from 0.776 to 0.866 ns at slow: the branches
-  beyond the trunk did not get shorter in spread. The ECO stage adds trunk
-  buffers in steps of about 0.11 ns at slow, so the mean can land up to
-  0.055 ns off release 1.2's; it adds buffers and never removes one.
-- Setup slack at slow is +0.152 ns, against +0.332 ns for release 1.2 at its
-  slower clock. The worst endpoints are confirmation's segment registers
-  and the report link's outputs. The ECO stage sized one weak driver on
-  them (a `sg13g2_buf_1` that slewed 0.74 ns) and checks no other setup
-  path after its edits; sign-off does.
+  trunk, but its skew is 1.099 ns at slow against release 1.2's 0.776 ns: the
+  branches beyond the trunk did not get shorter in spread. The ECO stage adds
+  trunk buffers in steps of about 0.11 ns at slow, so the mean can land up
+  to 0.055 ns off release 1.2's; it adds buffers and never removes one.
+- Setup slack at slow is +0.267 ns, against +0.332 ns for release 1.2 at its
+  slower clock. The ECO stage sizes weak drivers only on paths within 50 ps
+  of failing and checks no other setup path after its edits; sign-off does.
+- The hold guard left no delay cell out on the release layout (7 cells
+  placed). That it leaves one out was seen only in a scratch run with the
+  targets raised.
 - The locked bench does not catch a segment register that takes the shifted
   window on the shift edge (fault `segment_after_shift`), because its
   samples rarely wait in the FIFO. `make unit-backlog` catches it by running
@@ -290,10 +306,13 @@ Release 2.0:
   the run lengths (`make crossing-phases`), not measured in a trace. The run
   `reset_both` makes 928 checks at 8.15 ns and 15,027 at 8.2 ns, so the
   crossing runs use 8.2 ns.
-- The detailed router left one spare input off its tie net with no
-  violation reported on the first 2.0 pass. The ECO stage now reroutes every
-  net that its extraction finds open and stops if one stays open, but the
-  router's cause was not found.
+- The detailed router can leave a spare input where the extraction does not
+  join it to its tie net, with no violation reported (`spare_34_inv_b/A` on
+  the first 2.0 pass, `spare_18_inv_a/A` on the first layout of this
+  release, where a reroute and a mirror in place both left it open). The ECO
+  stage moves such a spare along its row and routes its net again, which
+  closed the one on that layout; the release layout had no open net. The
+  cause inside the router or the extraction was not found.
 - The clock stage leaves out `optimize_mirroring`, which mirrored 20,708 and
   20,706 cells in two runs on the same placed database. The later stages
   gave the same database from either, so only the clock stage's own
@@ -334,6 +353,18 @@ Release 1.2:
   database is repeatable at its own count. A content stamp also hashes its
   inputs' paths, so the same start database under another path reruns the
   ECO.
+
+Releases 1.2, 1.1 and 1.0:
+
+- A core reset during a memory write can change a word that no write was
+  meant to change. The registers that drive the macro pins have an
+  asynchronous clear from the core reset, so a reset that falls within about
+  1 ns after a memory clock edge changes the address, data, mask or enables
+  inside the macro's hold time, and a later READ_BIN can return a corrupt
+  bin. The three releases stay as released. `scripts/macro_inputs.py` fails
+  on the final netlists of releases 1.0 and 1.2 with the same 1,092
+  registers as on release 2.0's previous RTL (`runs/14_release_2_0_reset.rst`).
+  Release 2.0 is mended.
 
 Releases 1.1 and 1.0:
 
