@@ -143,6 +143,41 @@ if {[info exists ::env(ECO_SETUP)]} {
   exit 0
 }
 
+# Extract a database and write core_clk's mean register insertion at slow
+# The same extraction, capacitance scale and constraints as the sessions
+# above, for the trunk of the ECO's own result.
+if {[info exists ::env(ECO_MEAN)]} {
+  lassign $::env(ECO_MEAN) database prefix
+  set corner slow_1p08V_125C
+  lassign [dict get $corners $corner] cell_corner macro_corner scale
+  read_lef $flow(kit)/sg13g2_tech.lef
+  read_lef $flow(kit)/sg13g2_stdcell.lef
+  read_lef $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  read_liberty $flow(kit)/sg13g2_stdcell_$cell_corner.lib
+  read_liberty $flow(kit)/RM_IHPSG13_1P_512x64_c2_bm_bist_$macro_corner.lib
+  read_db $database
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $prefix.spef
+  set handle [open $prefix.spef]
+  set text [read $handle]
+  close $handle
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} { flow_fail "no *C_UNIT 1 PF line in $prefix.spef" }
+  set handle [open ${prefix}_$corner.spef w]
+  puts -nonewline $handle $scaled
+  close $handle
+  read_spef ${prefix}_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc [dict get $modes func]
+  set handle [open $prefix.mean w]
+  puts $handle [format "%s %.4f %.4f" $corner [mean_clock_arrival core_clk] [mean_clock_arrival sample_clk]]
+  close $handle
+  exit 0
+}
+
 # List the nets whose extracted parasitics leave a pin unreached
 # The detailed router can finish with no violation and still leave a pin of a
 # net unconnected, which only the extraction shows (a spare input on its tie
@@ -645,3 +680,72 @@ if {[llength $opens]} {
 }
 if {[llength $opens]} { flow_fail "[llength $opens] nets still open after the ECO: [join $opens {, }]" }
 puts "eco: the extraction of 5_3_eco reaches every pin of every net"
+
+# Measure the trunk on the ECO's result and lengthen it while it is short
+# The buffers above are counted from a step of 0.11 ns at slow, but on one
+# layout two of them raised the extracted mean by 0.074 ns in all. The stage
+# therefore extracts its own result as sign-off does and, while core_clk's
+# mean insertion at slow lies more than 0.05 ns under release 1.2's, puts
+# more buffers at the head of the trunk and routes again, for at most three
+# rounds. A buffer is never removed.
+proc list_trunk {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match eco_trunk_* [$inst getName]] && ![string match clkbuf_trunk_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    puts [format "eco: trunk buffer %s at (%.2f, %.2f) um, driving %s" [$inst getName] [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y] [[[$inst findITerm X] getNet] getName]]
+  }
+}
+list_trunk
+set trunk_index $added
+for {set round 1} {1} {incr round} {
+  exec env "ECO_MEAN=$flow(build)/5_3_eco.odb $eco_dir/trunk_$round" openroad -no_init -exit [info script] \
+    > $eco_dir/trunk_$round.log 2>@ stderr
+  set handle [open $eco_dir/trunk_$round.mean]
+  lassign [gets $handle] - trunk_mean
+  close $handle
+  if {![string is double -strict $trunk_mean]} { flow_fail "cannot read the mean insertion of 5_3_eco at slow" }
+  set shortfall [expr {[dict get $reference slow_1p08V_125C] - $trunk_mean}]
+  puts [format "eco: core_clk mean insertion %.3f ns at slow on the extracted ECO result, %d ECO trunk buffers, %+.3f ns from release 1.2's" \
+    $trunk_mean $trunk_index [expr {-$shortfall}]]
+  if {$shortfall <= 0.05} break
+  if {$round > 3} {
+    puts "eco: core_clk mean insertion left [format %.3f $shortfall] ns short after three trunk rounds"
+    break
+  }
+  set more [expr {max(1, min(3, int(round($shortfall / $trunk_step))))}]
+  puts "eco: trunk round $round, $more buffers at the head of the trunk"
+  begin_edit
+  set trunk_nets [list $port_net]
+  for {set count 0} {$count < $more} {incr count} {
+    set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] eco_trunk_$trunk_index]
+    set driven [odb::dbNet_create $block eco_trunk_net_$trunk_index]
+    $driven setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $driven
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend trunk_nets $driven
+    incr trunk_index
+  }
+  end_edit $trunk_nets
+  list_trunk
+  set left [check_antennas -report_file $flow(reports)/5_3_eco_antennas.rpt]
+  if {$left} { flow_fail "$left nets break the antenna rule after trunk round $round" }
+  check_routed_nets
+  check_supplies
+  save_stage 5_3_eco
+  exec env "ECO_OPENS=$flow(build)/5_3_eco.odb extract $eco_dir/opens_5_3_eco.txt" \
+    openroad -no_init -exit [info script] > $eco_dir/opens_5_3_eco.log 2>@ stderr
+  set handle [open $eco_dir/opens_5_3_eco.txt]
+  set opens [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
+  close $handle
+  if {[llength $opens]} { flow_fail "[llength $opens] nets open after trunk round $round: [join $opens {, }]" }
+  puts "eco: the extraction of 5_3_eco reaches every pin of every net after trunk round $round"
+}
