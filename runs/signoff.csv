@@ -42,7 +42,7 @@ cleavers_cs_1_2,synth_cells,39912
 cleavers_cs_1_2,timed_endpoints,39963
 cleavers_cs_1_2,wire_length_um,2.94145e+06
 cleavers_cs_2_0,bench_sample_cycles,44
-cleavers_cs_2_0,cell_area_um2,873913
+cleavers_cs_2_0,cell_area_um2,874004
 cleavers_cs_2_0,core_area_um2,4.21809e+06
 cleavers_cs_2_0,die_area_um2,4.30799e+06
 cleavers_cs_2_0,excepted_endpoints,12788
@@ -50,8 +50,8 @@ cleavers_cs_2_0,exceptions,10
 cleavers_cs_2_0,hold_slack_ns,0.037508
 cleavers_cs_2_0,max_delays_ns,48.138
 cleavers_cs_2_0,period_ns,8.138
-cleavers_cs_2_0,power_mw,45.462
-cleavers_cs_2_0,setup_slack_ns,0.266744
+cleavers_cs_2_0,power_mw,45.5051
+cleavers_cs_2_0,setup_slack_ns,0.266745
 cleavers_cs_2_0,synth_cells,40895
 cleavers_cs_2_0,timed_endpoints,40946
-cleavers_cs_2_0,wire_length_um,3.01127e+06
+cleavers_cs_2_0,wire_length_um,3.01134e+06
