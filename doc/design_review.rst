@@ -516,4 +516,6 @@ the ECO log gives the slow-corner setup slack (6.89 to 7.21 ns) and delay
 (0.33 to 0.40 ns) of each of the 7 delay cells of the release layout, and in
 a scratch run with the hold target at 0.10 ns and the setup target at 6.9 ns
 the stage left out all 60 cells that it placed with the setup target at
-50 ps. Sign-off setup at slow on the release database is +0.267 ns.
+50 ps. Sign-off setup at slow on the release database ``a345030c...`` is
++0.267 ns, and its ``clock-compare`` (R29) gave ``core_clk`` means of 3.003,
+1.910 and 1.309 ns against 2.977, 1.874 and 1.272 ns.

@@ -74,10 +74,10 @@ Core reset during a write       Every memory input is cleared at a
 =============================== ===============================================
 
 ``make handoff`` wrote these views from the release 2.0 database
-(``80ca9b9e...``) in a clean checkout of commit ``73cde69`` and read all
-47 of them back (the release 2.0 run record); the LEF's pins, pin order,
-outline and obstructions equal release 1.2's (``make lef-compare`` in the
-same checkout).
+(``a345030c...``) of commit ``bc14e63`` and read all 47 of them back (the
+release 2.0 run record); the LEF's pins, pin order, outline and
+obstructions equal release 1.2's (``make lef-compare`` in the same
+checkout).
 
 Your link registers are balanced to the block's mean register insertion
 delay, so release 2.0 keeps release 1.2's within 0.1 ns at each corner. The
@@ -88,26 +88,26 @@ final database.
 ============== ================= ============ ============ ============ ============
 Clock          Corner            1.2 mean     2.0 mean     1.2 skew     2.0 skew
 ============== ================= ============ ============ ============ ============
-``core_clk``   slow_1p08V_125C   2.977 ns     2.951 ns     0.776 ns     0.866 ns
-``core_clk``   typ_1p20V_25C     1.874 ns     1.871 ns     0.461 ns     0.565 ns
-``core_clk``   fast_1p32V_m40C   1.272 ns     1.278 ns     0.304 ns     0.423 ns
-``sample_clk`` slow_1p08V_125C   0.511 ns     0.502 ns     0.012 ns     0.018 ns
-``sample_clk`` typ_1p20V_25C     0.318 ns     0.317 ns     0.010 ns     0.018 ns
-``sample_clk`` fast_1p32V_m40C   0.210 ns     0.214 ns     0.009 ns     0.018 ns
+``core_clk``   slow_1p08V_125C   2.977 ns     3.003 ns     0.776 ns     1.099 ns
+``core_clk``   typ_1p20V_25C     1.874 ns     1.910 ns     0.461 ns     0.746 ns
+``core_clk``   fast_1p32V_m40C   1.272 ns     1.309 ns     0.304 ns     0.556 ns
+``sample_clk`` slow_1p08V_125C   0.511 ns     0.503 ns     0.012 ns     0.014 ns
+``sample_clk`` typ_1p20V_25C     0.318 ns     0.317 ns     0.010 ns     0.013 ns
+``sample_clk`` fast_1p32V_m40C   0.210 ns     0.213 ns     0.009 ns     0.012 ns
 ============== ================= ============ ============ ============ ============
 
-The memory clocks ``A_CLK`` lead the mean register arrival by 0.76 to
-0.84 ns at the slow corner in release 2.0.
+The memory clocks ``A_CLK`` lead the mean register arrival by 0.63 to
+1.07 ns at the slow corner in release 2.0.
 
 ================================ ====================== ======================
 Figure                           Release 1.2 (8.68 ns)  Release 2.0 (8.138 ns)
 ================================ ====================== ======================
-Setup slack, slow, functional    +0.332 ns              +0.152 ns
-Hold slack, fast                 +0.017 ns              +0.031 ns
-Power on the workload, typical   40.15 mW               44.60 mW
-Static IR drop                   0.066%                 0.127%
-Cells as synthesized             39,912                 40,060
-Placed cells (spares included)   50,803                 49,808
+Setup slack, slow, functional    +0.332 ns              +0.267 ns
+Hold slack, fast                 +0.017 ns              +0.038 ns
+Power on the workload, typical   40.15 mW               45.51 mW
+Static IR drop                   0.066%                 0.105%
+Cells as synthesized             39,912                 40,895
+Placed cells (spares included)   50,803                 51,079
 ================================ ====================== ======================
 
 The release 2.0 figures come from the sign-off run on the 2.0 database, and

@@ -3,12 +3,13 @@ Release 2.0, memory inputs through a core reset
 
 Release 2.0 was laid out again from synthesis with two changes to the
 delivered grade, first at commit ``b8e20da`` and then, after a fix to the
-scan stitching, at ``eebf913``. The final database of the second,
-``build/grade_2_0/src/build/cleavers_cs/6_final.odb``, SHA-256
-``f7d68961789821532bdc334c0fe0555bba961f132e5b8a826b81a19602ddc4c4``
-(``signoff/release_2_0.sha256`` at ``63d9180``), is a candidate that
-replaces ``80ca9b9e...`` of commit ``73cde69`` only once its clock insertion
-meets release 1.2's (below).
+scan stitching, at ``eebf913``. The second missed release 1.2's clock
+insertion, so the ECO stage now measures the trunk on its own extracted
+result (``bc14e63``). The release database,
+``build/grade_2_0/src/build/cleavers_cs/6_final.odb`` of ``bc14e63``, has
+SHA-256 ``a345030c9f7e0af75a7d945909b4c0d726c35c2d09ea0333598fefa87bb6609a``
+(``signoff/release_2_0.sha256``). It replaces ``80ca9b9e...`` of commit
+``73cde69``.
 
 Cause and mend
 --------------
@@ -53,8 +54,8 @@ synthesized netlist::
 
   macro_inputs: PASS 8 macros, 2256 pins traced, 150 start points
 
-and on the final netlist of the candidate ``f7d68961...`` the same, 150
-start points.
+It passed on the final netlists of the candidate ``f7d68961...`` and of the
+release database too (below).
 
 The ECO stage's hold guard
 --------------------------
@@ -145,24 +146,107 @@ with setup +0.267 ns at slow, hold +0.038 ns at fast, 45.46 mW, IR drop
 check passed with its plants (``macro-inputs`` and ``macro-inputs-bad``,
 four-state 14,845 cycles, scan shift on 8 chains, ``antenna-strict`` 0
 markers, ``lef-compare``, ``outline-check``, the unit checks,
-``port-compare``, the remap table) but ``clock-compare``::
+``port-compare``, the remap table) but ``clock-compare``, which failed on
+``core_clk`` at slow with a mean of 2.797 ns against release 1.2's 2.977 ns
+(-0.180 ns, bound 0.1 ns); at typical and fast the means were 1.779 and
+1.217 ns against 1.874 and 1.272 ns. The two ECO trunk buffers had raised
+the mean by 0.074 ns at slow, where the stage counted 0.11 ns a buffer; on
+the first layout two raised it by 0.199 ns. ``make handoff`` read back all
+47 views and ``make handoff-readback-bad`` caught every plant.
 
-  core_clk at slow_1p08V_125C: mean 2.797 ns against 2.977 ns (-0.180, bound 0.1), FAIL
-  core_clk at typ_1p20V_25C:   mean 1.779 ns against 1.874 ns (-0.095)
-  core_clk at fast_1p32V_m40C: mean 1.217 ns against 1.272 ns (-0.055)
+The trunk
+---------
 
-The register skew at slow is 1.099 ns (release 1.2: 0.776 ns). The two
-ECO trunk buffers raised the mean by 0.074 ns at slow, where the stage
-counts 0.11 ns a buffer; on the first layout two raised it by 0.199 ns.
-``make handoff`` read back all 47 views and ``make handoff-readback-bad``
-caught every plant.
+On this layout the clock stage had added no trunk
+buffer (its estimate read 3.035 ns against a target of 3.050 ns), so the
+port net ran from the clock port at (0, 1391.78) um on the west edge to a
+buffer at (827.52, 1115.10) um and to a tree delay buffer at (199.20,
+1304.10) um, driven only by the port's driving cell (``sg13g2_buf_4`` in
+the constraints). The
+ECO's first trunk buffers, beside the port, took over those wires, which
+took back most of their own delay. Further buffers at the head of the trunk
+add a buffer's delay each. The ECO stage now extracts its result, times it
+at slow as sign-off does, and while ``core_clk``'s mean lies more than
+0.05 ns under release 1.2's adds buffers at the trunk's head and routes
+again, for at most three rounds (``bc14e63``). On the same routed database::
+
+  eco: core_clk mean insertion 2.723 ns at slow against release 1.2's 2.977 ns, 2 trunk buffers to add
+  eco: core_clk mean insertion 2.797 ns at slow on the extracted ECO result, 2 ECO trunk buffers, -0.180 ns from release 1.2's
+  eco: trunk round 1, 2 buffers at the head of the trunk
+  eco: 3 nets rerouted, 0 of them without a wire
+  eco: the extraction of 5_3_eco reaches every pin of every net after trunk round 1
+  eco: core_clk mean insertion 3.003 ns at slow on the extracted ECO result, 4 ECO trunk buffers, +0.026 ns from release 1.2's
+
+The stage's 2.797 ns is the figure that ``clock-compare`` read on the
+candidate, and its 3.003 ns the one it read on the release database.
+
+The release database ``a345030c...``
+------------------------------------
+
+The machine was replaced before the next runs, so every database was built
+again from an empty build folder: in the project's checkout, releases 1.0,
+1.1 and 1.2 to their committed hashes (``bd0b2719...``, ``7f6b3ec5...``,
+``fee6eb8f...``), and release 2.0 from synthesis to the routed database,
+then the ECO and final stages at ``bc14e63`` to ``a345030c...``; and in a
+clean clone of ``bc14e63`` with an empty ``HOME``, ``make release-hash-2_0``
+built release 2.0 from synthesis to the same hash in 41 minutes. The flow's
+figures up to routing equal the candidate's; the ECO stage placed the same
+7 delay cells, 2 clock split buffers, 88 diodes and 4 trunk buffers (above),
+and the final stage read hold +0.043 ns at fast.
+
+``signoff run signoff/cleavers_cs_2_0.toml -j 6 --record`` in the project's
+checkout::
+
+  SIGNOFF PASS cleavers_cs_2_0: 31 passed; not applicable: rebuilt, levels, record
+
+The worst setup endpoint is the output ``rpt_data[4]`` at +0.267 ns (slow,
+``func``), the worst hold +0.038 ns at fast on a scan input of the code
+table, power 45.51 mW on the workload, IR drop 0.105% (1.26 mV) on VDD and
+0.090% on VSS, 40,895 synthesized and 51,079 placed cells, faults 14 of 14,
+bench 16 of 16, frozen 4 of 4 against release 1.2, DRC 3 of 3, LVS 10 of 10,
+antenna 1 of 1.
+
+``make checks-2_0`` passed, with every ``-bad`` twin failing on its plant:
+the floorplan and scan check, ``outline-check``, the feed points, the spare
+page, scan shift on 8 chains, four-state (``four_state: PASS 14845 cycles
+checked``), the final layout and TopMetal2 checks, ``antenna-strict`` (no
+markers), the clock report and ``clock-compare``, ``lef-compare``, the unit
+checks of the clears (61), of MARGIN (34) and under a backlog (17),
+``port-compare`` (the model's 345 words from four runs), the remap table,
+and ``macro-inputs`` on the synthesized and the final netlist (the final
+netlist's scan multiplexers bring more start points)::
+
+  macro_inputs: PASS 8 macros, 2256 pins traced, 150 start points
+  macro_inputs: PASS 8 macros, 2256 pins traced, 1374 start points
+
+``clock-compare`` on the release database::
+
+  clock_compare: core_clk at slow_1p08V_125C: mean 3.003 ns against 2.977 ns, difference +0.026 ns, skew 1.099 ns against 0.776 ns, pass
+  clock_compare: core_clk at typ_1p20V_25C: mean 1.910 ns against 1.874 ns, difference +0.036 ns, skew 0.746 ns against 0.461 ns, pass
+  clock_compare: core_clk at fast_1p32V_m40C: mean 1.309 ns against 1.272 ns, difference +0.037 ns, skew 0.556 ns against 0.304 ns, pass
+
+``make handoff`` read back all 47 views (``handoff-readback: 47 passed, 0
+failed``).
+
+``signoff run signoff/cleavers_cs_2_0.toml -j 6 --release`` in the clean
+clone::
+
+  ERROR frozen       0 of 1 items passed, 0 s
+          error run: frozen.start: there is no file build/eco_1_2/src/build/eco_1_2/cleavers_cs_1_2.odb
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL cleavers_cs_2_0 (not signed off): 30 passed; failed: frozen; not applicable: lock, rebuilt, levels
+
+The clone had built release 2.0 alone, and ``frozen`` compares it with the
+release 1.2 database, so release 1.2 is being built there and the run
+repeated.
 
 What was not run
 ----------------
 
-- ``make signoff`` was not run whole: the sign-off runs of releases 1.0 to
-  1.2, whose inputs did not change, were not repeated.
+- ``make signoff`` was not run whole on ``bc14e63``. Its parts were run one
+  by one from an empty build folder: every release database to its
+  committed hash, the sign-off runs of releases 2.0 and 1.2 (``SIGNOFF PASS
+  cleavers_cs_1_2: 31 passed``, with its record unchanged) and
+  ``checks-2_0``.
 - The ``--release`` run on ``f7d68961...`` was started, but its result was
   not read before the machine was replaced.
-- The cause of the small gain of the ECO trunk buffers on this layout was
-  not traced before the machine was replaced.

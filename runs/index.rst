@@ -64,11 +64,12 @@ Same                         clock tree 0.000    0.00     +0.266 / +0.093       
 Same                         global rte -0.135   -0.13    +0.166 / -0.051 n. p.                                 release 2.0 reset
 Same                         route      -0.135   -0.13    +0.167 / -0.051          0 (router)                   release 2.0 reset
 Sign-off on ``1d78872c``     final      +0.277            +0.030 (fast)            0 (deck)   871,530 um2 cells release 2.0 reset
-Release 2.0, ``eebf913``     placement  -0.099   -0.12    not repaired                        52.5% of the L    release 2.0 reset
+2.0 reset, ``eebf913``       placement  -0.099   -0.12    not repaired                        52.5% of the L    release 2.0 reset
 Same                         clock tree 0.000    0.00     +0.226 / +0.099                                       release 2.0 reset
 Same                         global rte 0.000    0.00     +0.096 / -0.071 n. p.                                 release 2.0 reset
 Same                         route      0.000    0.00     +0.098 / -0.071          0 (router)                   release 2.0 reset
 Sign-off on ``f7d68961``     final      +0.267            +0.038 (fast)            0 (deck)   873,913 um2 cells release 2.0 reset
+Sign-off on ``a345030c``     final      +0.267            +0.038 (fast)            0 (deck)   874,004 um2 cells release 2.0 reset
 ============================ ========== ======== ======== =============== ======== ========== ================= ==================
 
 Release 2.0 kept the first pass's placed database, which a clean clone

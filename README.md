@@ -12,7 +12,7 @@ sky130 build of the same RTL is the synthesized reference.
 
 ![Routed layout of release 2.0](runs/layout_final.png)
 
-**Release 2.0 is open. Its candidate is commit `63d9180`, final database `f7d68961...` (`signoff/release_2_0.sha256`).** It is the 122.88 MHz speed grade of
+**Release 2.0 is commit `bc14e63`, final database `a345030c...` (`signoff/release_2_0.sha256`).** It is the 122.88 MHz speed grade of
 release 1.2: the same function at interface revision 3, with `core_clk` at
 8.138 ns, and a drop-in for release 1.2, whose outline, ports, pin shapes,
 pin order and TopMetal1 straps it keeps. Everything inside the outline is
@@ -21,25 +21,27 @@ built again from synthesis in a copy of the tree (`make grade-2_0`, folder
 lanes share, so a sample still takes 44 cycles. Every memory macro input
 comes from registers that a core reset clears at a `core_clk` edge, so a
 reset during a write never changes a word that no write was meant to change
-(`macro-inputs`, `runs/14_release_2_0_reset.rst`). A trunk of buffers
-beside the clock port, the last of them set by the ECO stage on extracted
-parasitics, brings the clock tree's mean register insertion toward release
-1.2's. The ECO stage guards each hold delay cell with the
+(`macro-inputs`, `runs/14_release_2_0_reset.rst`). The clock tree keeps
+release 1.2's mean register insertion within 0.04 ns at every corner, from a
+trunk of buffers beside the clock port that the ECO stage sets on its own
+extracted result. The ECO stage guards each hold delay cell with the
 endpoint's setup slack and the cell's delay at the slow corner, puts a diode
 on every pin that comes within 10% of an antenna limit in the router's
-check, and moves a spare cell whose input the router leaves open. In a clean clone with an empty build folder and an empty
-`HOME`, the candidate was built from synthesis to its committed hash,
-`signoff run signoff/cleavers_cs_2_0.toml --record` ended `SIGNOFF PASS
-cleavers_cs_2_0: 30 passed`, and every own check of the release passed with
-its plants but one: `clock-compare` fails, because `core_clk`'s mean
-register insertion at slow is 2.797 ns against release 1.2's 2.977 ns
-(-0.180 ns, bound 0.1 ns). The candidate is therefore not released.
+check, and moves a spare cell whose input the router leaves open. In a clean clone of `bc14e63` with an empty build folder and
+an empty `HOME`, `make release-hash-2_0` built the database from synthesis
+to its committed hash. `signoff run signoff/cleavers_cs_2_0.toml --record`
+ended `SIGNOFF PASS cleavers_cs_2_0: 31 passed`, every own check of the
+release passed with its plants (`make checks-2_0`), and `make handoff` read
+back all 47 views. `signoff run signoff/cleavers_cs_2_0.toml --release` in
+the clean clone stopped once on `frozen` alone, because that clone had not
+yet built the release 1.2 database that `frozen` compares with; its other
+30 checks and the record (16 of 16) passed, and the run is being repeated.
 The records are `runs/11_release_2_0_placement.rst`,
 `runs/12_release_2_0_clock.rst`, `runs/13_release_2_0.rst` and
 `runs/14_release_2_0_reset.rst`. The picture above is the release 2.0
 database (`make picture-final`), with the memories in grey and the spare
-clusters framed. The previous release 2.0 database `80ca9b9e...` (commit
-`73cde69`) is replaced.
+clusters framed. It replaces the release 2.0 database `80ca9b9e...` (commit
+`73cde69`), whose RTL lacks the reset mend.
 
 **Release 1.2 is commit `87f609a`.** It carries interface revision 3, in
 which a WRITE_REG to MARGIN is taken at any time, a search running or not,
@@ -108,9 +110,9 @@ copy's testbench, model, cases and bench runs with those of the release 1.2
 copy and stops on any difference but the core period (`make
 grade-copy-bad` plants a testbench hunk in the grade patch).
 `make release-hash-2_0` compares the database with
-`signoff/release_2_0.sha256`. A clean clone with an empty build folder and
-an empty `HOME` built the release database `f7d68961...` from synthesis to
-its committed hash at `eebf913`, whose build inputs are those of `63d9180`
+`signoff/release_2_0.sha256`. A clean clone of `bc14e63` with an empty
+build folder and an empty `HOME` built the release database `a345030c...`
+from synthesis to its committed hash in 41 minutes
 (`runs/14_release_2_0_reset.rst`). `make sign-2_0` runs the sign-off runs
 of releases 1.0 to 1.2 first, because make also builds the order-only
 prerequisite `sign-1_2` and the chain behind it. The notes of the
@@ -120,27 +122,29 @@ grade are `grade/2_0/notes.rst`.
 
 Figures are from the run named (see `runs/`). "Sign-off" is `signoff run
 signoff/cleavers_cs_2_0.toml --record` in the project's checkout on the
-candidate database `f7d68961...`, run in the clean clone of `63d9180`
+release database `a345030c...` in the project's checkout, with every
+database built there from an empty build folder
 (`runs/14_release_2_0_reset.rst`). "Clock report" is `make clock-report` and
-`make clock-compare` in the grade's copy of that clone on the same database.
+`make clock-compare` in the grade's copy on the same database, in `make
+checks-2_0`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock | 122.88 MHz (8.138 ns), setup uncertainty 0.26 ns, hold 0.05 ns | setup +0.267 ns (slow corner, `func`), hold +0.038 ns (fast corner) after the delay-cell round | sign-off |
 | Hold at fast | at least +20 ps after a delay-cell round | +38 ps (7 delay cells) | sign-off |
-| Clock insertion | mean register insertion within 0.1 ns of release 1.2's at slow, typical and fast | fails at slow: `core_clk` 2.797, 1.779 and 1.217 ns against 2.977, 1.874 and 1.272 ns (-0.180, -0.095, -0.055); `sample_clk` passes | clock report |
+| Clock insertion | mean register insertion within 0.1 ns of release 1.2's at slow, typical and fast | `core_clk` 3.003, 1.910 and 1.309 ns against 2.977, 1.874 and 1.272 ns (+0.026, +0.036, +0.037); `sample_clk` within 0.008 ns | clock report |
 | Drop-in | ports, pin shapes, pin order and outline of release 1.2 | `frozen` 4 of 4 against the release 1.2 database; the outline figures read back equal | sign-off; `outline-check` |
 | Throughput | 48 core cycles a sample at most | 44 at LANES = 3 (`bench_sample_cycles` goal) | sign-off |
 | Outline | bounding box at most 4,310,000 um2 | 2,364.48 x 1,821.96 um (4.308 mm2), that of release 1.2; 0.5250 utilization over the L at placement | sign-off |
 | Bench | the locked testbench, model and cases | bench 16 of 16, with the workload and most runs at 8.138 ns and the three crossing runs at 8.2 ns; coverage, mutants and the gate-level runs pass | sign-off |
 | Faults | the release 1.2 faults and the 2.0 change | 14 of 14 caught, three of them in the registered segment selection (one only by `unit-backlog`) | sign-off |
-| Size | about 33,000 cells (planning estimate) | 40,895 cells as synthesized; 51,077 placed cells, 912 of them spares | sign-off |
+| Size | about 33,000 cells (planning estimate) | 40,895 cells as synthesized; 51,079 placed cells, 912 of them spares | sign-off |
 | Spare cells | clusters of 12 on a grid about 200 um apart, near 2% of the cell area | 76 clusters, 195 x 200 um grid, 2.01%, none in a scan chain | `grade/2_0/spare_cells.rst` |
 | Electrical | kit limits | slew, capacitance and fanout pass at every corner | sign-off |
 | Static IR drop | 3% per rail | 0.105% (1.26 mV) at the workload | sign-off `ir` |
-| Power | reported | 45.46 mW on the workload at 122.88 MHz, typical corner | sign-off `power` |
+| Power | reported | 45.51 mW on the workload at 122.88 MHz, typical corner | sign-off `power` |
 | DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, antenna 1 of 1; 0 markers from the kit's antenna deck in its stricter form (88 ECO diodes) | sign-off; `antenna-strict` |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS cleavers_cs_2_0: 30 passed` (`--record`); the own check `clock-compare` fails | sign-off |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS cleavers_cs_2_0: 31 passed` (`--record`) | sign-off |
 
 ## Targets and results, release 1.2
 
@@ -262,12 +266,12 @@ only in part, and what the runs left.
 
 Release 2.0:
 
-- `make signoff` was not run whole on `63d9180`. The clean clone built all
-  four databases and ran the release 2.0 sign-off, the 2.0 own checks and
-  `reference-2_0`, but not the sign-off runs of releases 1.0 to 1.2, whose
-  inputs did not change; the last whole run is that of `73cde69` (296
-  minutes, against the three and a half hours planned, because its four
-  sign-off runs follow one another).
+- `make signoff` was not run whole on `bc14e63`. Its parts were run one by
+  one from an empty build folder: every release database to its committed
+  hash, the sign-off runs of releases 2.0 and 1.2 (`SIGNOFF PASS
+  cleavers_cs_1_2: 31 passed`, its record unchanged) and `checks-2_0`. The last
+  whole run is that of `73cde69` (296 minutes, against the three and a half
+  hours planned, because its four sign-off runs follow one another).
 - A core reset meets the memories through one retiming flip-flop in each of
   `bin_update`, `cand_capture` and `confirm`, whose input changes
   asynchronously and has the rest of a cycle to settle. The bank bus and
@@ -286,9 +290,12 @@ Release 2.0:
   is the check of it.
 - The clock tree matches release 1.2's mean insertion from a longer common
   trunk, but its skew is 1.099 ns at slow against release 1.2's 0.776 ns: the
-  branches beyond the trunk did not get shorter in spread. The ECO stage adds
-  trunk buffers in steps of about 0.11 ns at slow, so the mean can land up
-  to 0.055 ns off release 1.2's; it adds buffers and never removes one.
+  branches beyond the trunk did not get shorter in spread. The ECO stage
+  adds trunk buffers until the mean at slow on its extracted result lies
+  within 0.05 ns under release 1.2's, in steps of about 0.11 ns, so the mean
+  can land up to 0.06 ns above it; it never removes a buffer, and it stops
+  after three rounds, leaving `clock-compare` to fail a mean still short.
+  Each round routes again (6 minutes on the release layout).
 - Setup slack at slow is +0.267 ns, against +0.332 ns for release 1.2 at its
   slower clock. The ECO stage sizes weak drivers only on paths within 50 ps
   of failing and checks no other setup path after its edits; sign-off does.
