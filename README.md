@@ -27,9 +27,11 @@ trunk of buffers beside the clock port that the ECO stage sets on its own
 extracted result. The ECO stage guards each hold delay cell with the
 endpoint's setup slack and the cell's delay at the slow corner, puts a diode
 on every pin that comes within 10% of an antenna limit in the router's
-check, and moves a spare cell whose input the router leaves open. In a clean clone of `bc14e63` with an empty build folder and
-an empty `HOME`, `make release-hash-2_0` built the database from synthesis
-to its committed hash. `signoff run signoff/cleavers_cs_2_0.toml --record`
+check, and moves a spare cell whose input the router leaves open. In a
+clean clone of `bc14e63` with an empty build folder and an empty `HOME`,
+`make release-hash-2_0` built the database from synthesis to its committed
+hash. In the project's checkout, whose every database was built from an
+empty build folder, `signoff run signoff/cleavers_cs_2_0.toml --record`
 ended `SIGNOFF PASS cleavers_cs_2_0: 31 passed`, every own check of the
 release passed with its plants (`make checks-2_0`), and `make handoff` read
 back all 47 views. `signoff run signoff/cleavers_cs_2_0.toml --release` in
