@@ -229,24 +229,32 @@ netlist's scan multiplexers bring more start points)::
 failed``).
 
 ``signoff run signoff/cleavers_cs_2_0.toml -j 6 --release`` in the clean
-clone::
+clone first stopped on ``frozen`` alone, because the clone had built
+release 2.0 only and ``frozen`` compares it with the release 1.2 database::
 
   ERROR frozen       0 of 1 items passed, 0 s
           error run: frozen.start: there is no file build/eco_1_2/src/build/eco_1_2/cleavers_cs_1_2.odb
-  PASS  record       16 of 16 items passed, 0 s
-  SIGNOFF FAIL cleavers_cs_2_0 (not signed off): 30 passed; failed: frozen; not applicable: lock, rebuilt, levels
 
-The clone had built release 2.0 alone, and ``frozen`` compares it with the
-release 1.2 database, so release 1.2 is being built there and the run
-repeated.
+Its other 30 checks and the record (16 of 16) passed. ``make
+release-hash-1_2`` then built releases 1.0 to 1.2 there to their hashes,
+and the run again::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS cleavers_cs_2_0: 31 passed; not applicable: lock, rebuilt, levels
+
+In the project's checkout the sign-off runs of the earlier releases, whose
+inputs did not change, ended ``SIGNOFF PASS cleavers_cs_1_2: 31 passed``,
+``SIGNOFF PASS cleavers_cs_1_1: 31 passed`` and ``SIGNOFF PASS cleavers_cs:
+29 passed``, each with ``--record`` and ``runs/signoff.csv`` unchanged;
+``checks-1_2`` and ``reference-2_0`` passed, ``make handoff-readback-bad``
+failed on every planted view, and ``.ci/run`` passed on a clean clone of
+``069fd9e`` with an empty ``HOME`` in 14.4 minutes.
 
 What was not run
 ----------------
 
-- ``make signoff`` was not run whole on ``bc14e63``. Its parts were run one
-  by one from an empty build folder: every release database to its
-  committed hash, the sign-off runs of releases 2.0 and 1.2 (``SIGNOFF PASS
-  cleavers_cs_1_2: 31 passed``, with its record unchanged) and
-  ``checks-2_0``.
+- ``make signoff`` was not run as one command on ``bc14e63``; its nine
+  steps were run one by one, as above, and ``checks-1_0`` and ``checks-1_1``
+  passed with their plants too.
 - The ``--release`` run on ``f7d68961...`` was started, but its result was
   not read before the machine was replaced.

@@ -34,10 +34,10 @@ hash. In the project's checkout, whose every database was built from an
 empty build folder, `signoff run signoff/cleavers_cs_2_0.toml --record`
 ended `SIGNOFF PASS cleavers_cs_2_0: 31 passed`, every own check of the
 release passed with its plants (`make checks-2_0`), and `make handoff` read
-back all 47 views. `signoff run signoff/cleavers_cs_2_0.toml --release` in
-the clean clone stopped once on `frozen` alone, because that clone had not
-yet built the release 1.2 database that `frozen` compares with; its other
-30 checks and the record (16 of 16) passed, and the run is being repeated.
+back all 47 views. In the clean clone, once it had also built release 1.2,
+`signoff run signoff/cleavers_cs_2_0.toml --release` ended `SIGNOFF PASS
+cleavers_cs_2_0: 31 passed; not applicable: lock, rebuilt, levels`, with the
+record 16 of 16.
 The records are `runs/11_release_2_0_placement.rst`,
 `runs/12_release_2_0_clock.rst`, `runs/13_release_2_0.rst` and
 `runs/14_release_2_0_reset.rst`. The picture above is the release 2.0
@@ -123,9 +123,9 @@ grade are `grade/2_0/notes.rst`.
 ## Targets and results, release 2.0
 
 Figures are from the run named (see `runs/`). "Sign-off" is `signoff run
-signoff/cleavers_cs_2_0.toml --record` in the project's checkout on the
-release database `a345030c...` in the project's checkout, with every
-database built there from an empty build folder
+signoff/cleavers_cs_2_0.toml --record` on the release database
+`a345030c...` in the project's checkout, with every database built there
+from an empty build folder
 (`runs/14_release_2_0_reset.rst`). "Clock report" is `make clock-report` and
 `make clock-compare` in the grade's copy on the same database, in `make
 checks-2_0`.
@@ -141,12 +141,12 @@ checks-2_0`.
 | Bench | the locked testbench, model and cases | bench 16 of 16, with the workload and most runs at 8.138 ns and the three crossing runs at 8.2 ns; coverage, mutants and the gate-level runs pass | sign-off |
 | Faults | the release 1.2 faults and the 2.0 change | 14 of 14 caught, three of them in the registered segment selection (one only by `unit-backlog`) | sign-off |
 | Size | about 33,000 cells (planning estimate) | 40,895 cells as synthesized; 51,079 placed cells, 912 of them spares | sign-off |
-| Spare cells | clusters of 12 on a grid about 200 um apart, near 2% of the cell area | 76 clusters, 195 x 200 um grid, 2.01%, none in a scan chain | `grade/2_0/spare_cells.rst` |
+| Spare cells | clusters of 12 on a grid about 200 um apart, near 2% of the cell area | 76 clusters, 195 x 200 um grid, 1.97%, none in a scan chain | `grade/2_0/spare_cells.rst` |
 | Electrical | kit limits | slew, capacitance and fanout pass at every corner | sign-off |
 | Static IR drop | 3% per rail | 0.105% (1.26 mV) at the workload | sign-off `ir` |
 | Power | reported | 45.51 mW on the workload at 122.88 MHz, typical corner | sign-off `power` |
 | DRC, LVS, antennas | kit decks clean | DRC 3 of 3 items, LVS 10 of 10, antenna 1 of 1; 0 markers from the kit's antenna deck in its stricter form (88 ECO diodes) | sign-off; `antenna-strict` |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS cleavers_cs_2_0: 31 passed` (`--record`) | sign-off |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS cleavers_cs_2_0: 31 passed` (`--record`; the same in the `--release` run in the clean clone) | sign-off |
 
 ## Targets and results, release 1.2
 
@@ -268,10 +268,13 @@ only in part, and what the runs left.
 
 Release 2.0:
 
-- `make signoff` was not run whole on `bc14e63`. Its parts were run one by
-  one from an empty build folder: every release database to its committed
-  hash, the sign-off runs of releases 2.0 and 1.2 (`SIGNOFF PASS
-  cleavers_cs_1_2: 31 passed`, its record unchanged) and `checks-2_0`. The last
+- `make signoff` was not run as one command on `bc14e63`. Its nine steps
+  were run one by one from an empty build folder: every release database to
+  its committed hash; `SIGNOFF PASS` for `cleavers_cs` (29 passed),
+  `cleavers_cs_1_1` (31), `cleavers_cs_1_2` (31) and `cleavers_cs_2_0` (31),
+  with `runs/signoff.csv` unchanged by the 1.x records; `checks-2_0`,
+  `checks-1_2`, `checks-1_0`, `checks-1_1` and `reference-2_0` passed, each
+  with its plants. The last
   whole run is that of `73cde69` (296 minutes, against the three and a half
   hours planned, because its four sign-off runs follow one another).
 - A core reset meets the memories through one retiming flip-flop in each of
